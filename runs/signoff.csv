@@ -1,0 +1,18 @@
+name,figure,value
+c2c_link,bench_rx_data_latency_cycles,5
+c2c_link,bench_rx_header_latency_cycles,4
+c2c_link,bench_throughput_gbps,742.4
+c2c_link,bench_throughput_l4_gbps,742.4
+c2c_link,cell_area_um2,13613.5
+c2c_link,core_area_um2,22980.6
+c2c_link,die_area_um2,23591.5
+c2c_link,excepted_endpoints,438
+c2c_link,exceptions,9
+c2c_link,hold_slack_ns,0.002832
+c2c_link,max_delays_ns,10.69
+c2c_link,period_ns,0.69
+c2c_link,power_mw,205.609
+c2c_link,setup_slack_ns,0.014865
+c2c_link,synth_cells,48709
+c2c_link,timed_endpoints,113308
+c2c_link,wire_length_um,652349
