@@ -153,7 +153,9 @@ Partition ports
 
 The partition ``c2c_link`` uses the top's names without the index, so
 ``chi_tx_req_valid`` is ``chi<k>_tx_req_valid`` one register slice further in
-and ``c2c_rx_data`` is ``c2c<k>_rx_data`` itself. In addition:
+and ``c2c_rx_data`` is ``c2c<k>_rx_data`` itself. On links 0 and 1 each
+transmit channel has two slices in series, so ``chi_tx_*`` there is two slices
+further in. Each slice holds up to two flits. In addition:
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,8 @@ six links share. The kit is ASAP7 and ``clk_core`` runs at 1.45 GHz (690 ps).
 
 Each partition packs CHI flits into one 512-bit container a cycle on transmit
 and unpacks one container a cycle on receive. The top holds a register slice
-on every CHI channel, the link control, the register ring master, the error
+on every CHI channel (two in series on the transmit channels of links 0 and
+1), the link control, the register ring master, the error
 and traffic counters and the reset synchronizers. What is seen at the ports
 and registers is given in the interface specification, and its tables are
 not repeated here.

@@ -366,6 +366,35 @@ module c2c_gateway (
   wire        slice5_tx_dat_valid;
   wire        slice5_tx_dat_ready;
 
+  // PORT SLICES OF LINKS 0 AND 1
+  // Ports 0 and 1 are too far from their links for one slice, so each of
+  // their transmit channels has a second slice right at the port. The
+  // transmit side has no latency bound.
+  wire        port0_tx_req_valid;
+  wire        port0_tx_req_ready;
+  wire [63:0] port0_tx_req_flit;
+  wire        port0_tx_snp_valid;
+  wire        port0_tx_snp_ready;
+  wire [63:0] port0_tx_snp_flit;
+  wire        port0_tx_rsp_valid;
+  wire        port0_tx_rsp_ready;
+  wire [63:0] port0_tx_rsp_flit;
+  wire        port0_tx_dat_valid;
+  wire        port0_tx_dat_ready;
+  wire [319:0] port0_tx_dat_flit;
+  wire        port1_tx_req_valid;
+  wire        port1_tx_req_ready;
+  wire [63:0] port1_tx_req_flit;
+  wire        port1_tx_snp_valid;
+  wire        port1_tx_snp_ready;
+  wire [63:0] port1_tx_snp_flit;
+  wire        port1_tx_rsp_valid;
+  wire        port1_tx_rsp_ready;
+  wire [63:0] port1_tx_rsp_flit;
+  wire        port1_tx_dat_valid;
+  wire        port1_tx_dat_ready;
+  wire [319:0] port1_tx_dat_flit;
+
   assign slice0_tx_req_valid = chi0_tx_req_valid & ~link_fatal[0];
   assign chi0_tx_req_ready = slice0_tx_req_ready & ~link_fatal[0];
   assign slice0_tx_snp_valid = chi0_tx_snp_valid & ~link_fatal[0];
@@ -417,16 +446,44 @@ module c2c_gateway (
 
   chi_slice #(
     .WIDTH (64)
-  ) u_slice0_tx_req (
+  ) u_port_slice0_tx_req (
     .clk       (clk_core),
     .rst_n     (reset_core_local_link_n[0]),
     .scan_en   (scan_en),
     .in_valid  (slice0_tx_req_valid),
     .in_ready  (slice0_tx_req_ready),
     .in_data   (chi0_tx_req_flit),
+    .out_valid (port0_tx_req_valid),
+    .out_ready (port0_tx_req_ready),
+    .out_data  (port0_tx_req_flit)
+  );
+
+  chi_slice #(
+    .WIDTH (64)
+  ) u_slice0_tx_req (
+    .clk       (clk_core),
+    .rst_n     (reset_core_local_link_n[0]),
+    .scan_en   (scan_en),
+    .in_valid  (port0_tx_req_valid),
+    .in_ready  (port0_tx_req_ready),
+    .in_data   (port0_tx_req_flit),
     .out_valid (link0_tx_req_valid),
     .out_ready (link0_tx_req_ready),
     .out_data  (link0_tx_req_flit)
+  );
+
+  chi_slice #(
+    .WIDTH (64)
+  ) u_port_slice0_tx_snp (
+    .clk       (clk_core),
+    .rst_n     (reset_core_local_link_n[0]),
+    .scan_en   (scan_en),
+    .in_valid  (slice0_tx_snp_valid),
+    .in_ready  (slice0_tx_snp_ready),
+    .in_data   (chi0_tx_snp_flit),
+    .out_valid (port0_tx_snp_valid),
+    .out_ready (port0_tx_snp_ready),
+    .out_data  (port0_tx_snp_flit)
   );
 
   chi_slice #(
@@ -435,12 +492,26 @@ module c2c_gateway (
     .clk       (clk_core),
     .rst_n     (reset_core_local_link_n[0]),
     .scan_en   (scan_en),
-    .in_valid  (slice0_tx_snp_valid),
-    .in_ready  (slice0_tx_snp_ready),
-    .in_data   (chi0_tx_snp_flit),
+    .in_valid  (port0_tx_snp_valid),
+    .in_ready  (port0_tx_snp_ready),
+    .in_data   (port0_tx_snp_flit),
     .out_valid (link0_tx_snp_valid),
     .out_ready (link0_tx_snp_ready),
     .out_data  (link0_tx_snp_flit)
+  );
+
+  chi_slice #(
+    .WIDTH (64)
+  ) u_port_slice0_tx_rsp (
+    .clk       (clk_core),
+    .rst_n     (reset_core_local_link_n[0]),
+    .scan_en   (scan_en),
+    .in_valid  (slice0_tx_rsp_valid),
+    .in_ready  (slice0_tx_rsp_ready),
+    .in_data   (chi0_tx_rsp_flit),
+    .out_valid (port0_tx_rsp_valid),
+    .out_ready (port0_tx_rsp_ready),
+    .out_data  (port0_tx_rsp_flit)
   );
 
   chi_slice #(
@@ -449,12 +520,26 @@ module c2c_gateway (
     .clk       (clk_core),
     .rst_n     (reset_core_local_link_n[0]),
     .scan_en   (scan_en),
-    .in_valid  (slice0_tx_rsp_valid),
-    .in_ready  (slice0_tx_rsp_ready),
-    .in_data   (chi0_tx_rsp_flit),
+    .in_valid  (port0_tx_rsp_valid),
+    .in_ready  (port0_tx_rsp_ready),
+    .in_data   (port0_tx_rsp_flit),
     .out_valid (link0_tx_rsp_valid),
     .out_ready (link0_tx_rsp_ready),
     .out_data  (link0_tx_rsp_flit)
+  );
+
+  chi_slice #(
+    .WIDTH (320)
+  ) u_port_slice0_tx_dat (
+    .clk       (clk_core),
+    .rst_n     (reset_core_local_link_n[0]),
+    .scan_en   (scan_en),
+    .in_valid  (slice0_tx_dat_valid),
+    .in_ready  (slice0_tx_dat_ready),
+    .in_data   (chi0_tx_dat_flit),
+    .out_valid (port0_tx_dat_valid),
+    .out_ready (port0_tx_dat_ready),
+    .out_data  (port0_tx_dat_flit)
   );
 
   chi_slice #(
@@ -463,9 +548,9 @@ module c2c_gateway (
     .clk       (clk_core),
     .rst_n     (reset_core_local_link_n[0]),
     .scan_en   (scan_en),
-    .in_valid  (slice0_tx_dat_valid),
-    .in_ready  (slice0_tx_dat_ready),
-    .in_data   (chi0_tx_dat_flit),
+    .in_valid  (port0_tx_dat_valid),
+    .in_ready  (port0_tx_dat_ready),
+    .in_data   (port0_tx_dat_flit),
     .out_valid (link0_tx_dat_valid),
     .out_ready (link0_tx_dat_ready),
     .out_data  (link0_tx_dat_flit)
@@ -618,16 +703,44 @@ module c2c_gateway (
 
   chi_slice #(
     .WIDTH (64)
-  ) u_slice1_tx_req (
+  ) u_port_slice1_tx_req (
     .clk       (clk_core),
     .rst_n     (reset_core_local_link_n[1]),
     .scan_en   (scan_en),
     .in_valid  (slice1_tx_req_valid),
     .in_ready  (slice1_tx_req_ready),
     .in_data   (chi1_tx_req_flit),
+    .out_valid (port1_tx_req_valid),
+    .out_ready (port1_tx_req_ready),
+    .out_data  (port1_tx_req_flit)
+  );
+
+  chi_slice #(
+    .WIDTH (64)
+  ) u_slice1_tx_req (
+    .clk       (clk_core),
+    .rst_n     (reset_core_local_link_n[1]),
+    .scan_en   (scan_en),
+    .in_valid  (port1_tx_req_valid),
+    .in_ready  (port1_tx_req_ready),
+    .in_data   (port1_tx_req_flit),
     .out_valid (link1_tx_req_valid),
     .out_ready (link1_tx_req_ready),
     .out_data  (link1_tx_req_flit)
+  );
+
+  chi_slice #(
+    .WIDTH (64)
+  ) u_port_slice1_tx_snp (
+    .clk       (clk_core),
+    .rst_n     (reset_core_local_link_n[1]),
+    .scan_en   (scan_en),
+    .in_valid  (slice1_tx_snp_valid),
+    .in_ready  (slice1_tx_snp_ready),
+    .in_data   (chi1_tx_snp_flit),
+    .out_valid (port1_tx_snp_valid),
+    .out_ready (port1_tx_snp_ready),
+    .out_data  (port1_tx_snp_flit)
   );
 
   chi_slice #(
@@ -636,12 +749,26 @@ module c2c_gateway (
     .clk       (clk_core),
     .rst_n     (reset_core_local_link_n[1]),
     .scan_en   (scan_en),
-    .in_valid  (slice1_tx_snp_valid),
-    .in_ready  (slice1_tx_snp_ready),
-    .in_data   (chi1_tx_snp_flit),
+    .in_valid  (port1_tx_snp_valid),
+    .in_ready  (port1_tx_snp_ready),
+    .in_data   (port1_tx_snp_flit),
     .out_valid (link1_tx_snp_valid),
     .out_ready (link1_tx_snp_ready),
     .out_data  (link1_tx_snp_flit)
+  );
+
+  chi_slice #(
+    .WIDTH (64)
+  ) u_port_slice1_tx_rsp (
+    .clk       (clk_core),
+    .rst_n     (reset_core_local_link_n[1]),
+    .scan_en   (scan_en),
+    .in_valid  (slice1_tx_rsp_valid),
+    .in_ready  (slice1_tx_rsp_ready),
+    .in_data   (chi1_tx_rsp_flit),
+    .out_valid (port1_tx_rsp_valid),
+    .out_ready (port1_tx_rsp_ready),
+    .out_data  (port1_tx_rsp_flit)
   );
 
   chi_slice #(
@@ -650,12 +777,26 @@ module c2c_gateway (
     .clk       (clk_core),
     .rst_n     (reset_core_local_link_n[1]),
     .scan_en   (scan_en),
-    .in_valid  (slice1_tx_rsp_valid),
-    .in_ready  (slice1_tx_rsp_ready),
-    .in_data   (chi1_tx_rsp_flit),
+    .in_valid  (port1_tx_rsp_valid),
+    .in_ready  (port1_tx_rsp_ready),
+    .in_data   (port1_tx_rsp_flit),
     .out_valid (link1_tx_rsp_valid),
     .out_ready (link1_tx_rsp_ready),
     .out_data  (link1_tx_rsp_flit)
+  );
+
+  chi_slice #(
+    .WIDTH (320)
+  ) u_port_slice1_tx_dat (
+    .clk       (clk_core),
+    .rst_n     (reset_core_local_link_n[1]),
+    .scan_en   (scan_en),
+    .in_valid  (slice1_tx_dat_valid),
+    .in_ready  (slice1_tx_dat_ready),
+    .in_data   (chi1_tx_dat_flit),
+    .out_valid (port1_tx_dat_valid),
+    .out_ready (port1_tx_dat_ready),
+    .out_data  (port1_tx_dat_flit)
   );
 
   chi_slice #(
@@ -664,9 +805,9 @@ module c2c_gateway (
     .clk       (clk_core),
     .rst_n     (reset_core_local_link_n[1]),
     .scan_en   (scan_en),
-    .in_valid  (slice1_tx_dat_valid),
-    .in_ready  (slice1_tx_dat_ready),
-    .in_data   (chi1_tx_dat_flit),
+    .in_valid  (port1_tx_dat_valid),
+    .in_ready  (port1_tx_dat_ready),
+    .in_data   (port1_tx_dat_flit),
     .out_valid (link1_tx_dat_valid),
     .out_ready (link1_tx_dat_ready),
     .out_data  (link1_tx_dat_flit)

@@ -26,7 +26,6 @@ module chi_slice #(
 
   wire            take_in = in_valid & ready;
   wire            main_free = ~main_valid | out_ready;
-  wire            main_load = main_free & (skid_valid | take_in);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -52,7 +51,8 @@ module chi_slice #(
   // Both loads depend on a valid or a ready from a port or a partition,
   // which come too late for a clock gate's enable. The skid entry loads
   // whenever it is free, and its valid flag says whether the load counts.
-  // The output entry holds through a data enable.
+  // The output entry loads whenever it is free as well, so the input valid
+  // reaches only the flags and never the payload's enables.
   clock_gate u_skid_gate (
     .clk         (clk),
     .enable      (ready),
@@ -63,7 +63,7 @@ module chi_slice #(
   // The kit's flops have only an inverted output, so the output entry holds
   // the complement and its flop drives out_data without an inverter.
   always @(posedge clk) begin
-    if (main_load) begin
+    if (main_free) begin
       main_data_n <= ~(skid_valid ? skid_data : in_data);
     end
   end
