@@ -37,13 +37,15 @@ GATEWAY_FLOORPLAN_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/floorplan.tc
 GATEWAY_MACRO_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/macros.tcl $(GATEWAY_FLOW)/pins.tcl
 GATEWAY_PDN_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/pdn.tcl
 GATEWAY_PLACE_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/scan_stitch.tcl $(GATEWAY_FLOW)/port_buffers.tcl $(GATEWAY_FLOW)/region_members.tcl \
-    $(GATEWAY_ROOT)/flow/c2c_link/place_repair.tcl
+    $(GATEWAY_FLOW)/place_repair.tcl $(GATEWAY_ROOT)/flow/c2c_link/place_repair.tcl $(GATEWAY_ROOT)/tools/hooks/top_repair_reach.tcl
 GATEWAY_SCAN_SDC := $(GATEWAY_ROOT)/constraints/c2c_gateway_scan.sdc
 GATEWAY_CTS_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_SCAN_SDC) $(GATEWAY_FLOW)/cts_setup.tcl \
     $(GATEWAY_FLOW)/cts_repair.tcl $(GATEWAY_FLOW)/timing_modes.tcl $(GATEWAY_ROOT)/tools/tools.mk \
-    $(GATEWAY_ROOT)/tools/hooks/top_noise_cures_off.tcl $(GATEWAY_ROOT)/tools/hooks/top_scan_enable_tree.tcl
+    $(GATEWAY_ROOT)/tools/hooks/top_noise_cures_off.tcl $(GATEWAY_ROOT)/tools/hooks/top_scan_enable_tree.tcl \
+    $(GATEWAY_ROOT)/tools/hooks/top_repair_reach.tcl
 GATEWAY_GRT_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_SCAN_SDC) $(GATEWAY_FLOW)/grt_setup.tcl \
-    $(GATEWAY_FLOW)/timing_modes.tcl $(GATEWAY_FLOW)/notch_congestion.tcl $(GATEWAY_ROOT)/tools/hooks/top_noise_cures_off.tcl
+    $(GATEWAY_FLOW)/timing_modes.tcl $(GATEWAY_FLOW)/notch_congestion.tcl $(GATEWAY_ROOT)/tools/hooks/top_noise_cures_off.tcl \
+    $(GATEWAY_ROOT)/tools/hooks/top_repair_reach.tcl
 GATEWAY_ROUTE_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/route_gate.tcl $(GATEWAY_ROOT)/tools/hooks/top_detail_route.tcl
 GATEWAY_FINAL_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_ROOT)/build/c2c_link/final.gds
 

@@ -82,8 +82,9 @@ export PRE_RESIZE_TCL = $(GATEWAY_FLOW_DIR)/port_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(GATEWAY_FLOW_DIR)/region_members.tcl
 
 # Setup is repaired on placement parasitics after the stock slew and load
-# repair, by the same hook as the partition's. Hold waits for the tree.
-export POST_RESIZE_TCL = $(GATEWAY_ROOT)/flow/c2c_link/place_repair.tcl
+# repair and a cut of long wires, by the same hook as the partition's. Hold
+# waits for the tree.
+export POST_RESIZE_TCL = $(GATEWAY_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # ROUTING LAYERS
@@ -105,6 +106,11 @@ export POST_CTS_TCL = $(GATEWAY_FLOW_DIR)/cts_repair.tcl
 export GATEWAY_FUNC_SDC = $(GATEWAY_ROOT)/constraints/c2c_gateway_func.sdc
 export GATEWAY_SCAN_SDC = $(GATEWAY_ROOT)/constraints/c2c_gateway_scan.sdc
 export HOLD_SLACK_MARGIN = 5
+
+# Hold repair keeps 40 ps of setup in hand. With none, it padded the D pins
+# of the slices behind their multiplexers, where the CHI inputs need hold
+# delay, and so took most of a cycle from the select paths.
+export SETUP_SLACK_MARGIN = 40
 
 # GLOBAL ROUTE
 # Both modes are timed again before the repair on global routes, and the

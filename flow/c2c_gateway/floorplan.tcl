@@ -49,13 +49,19 @@ foreach row [$block getRows] {
 # resources of its own and needs no blockage.
 
 # SLICE REGIONS
-# The slices of links 0 and 1 sit on the path from their CHI port on the
-# notch's upright edge to the link's top edge, so that the port leg and the
-# leg across the top each fit in one cycle. The port leg has 690 - 345 - 21
-# ps less the setup, the leg across the top the partition's 420 ps share
-# less clock to output, so the slices sit at 40% of the path from the port.
-# Ports 0, 1 and 2 take the upright edge in thirds: port 0, whose link is
-# farthest, at the bottom, then port 2, then port 1 at the top.
+# Ports 0, 1 and 2 take the notch's upright edge in thirds: port 0, whose
+# link is farthest, at the bottom, then port 2, then port 1 at the top.
+# The slices of links 0 and 1 sit on the path from their port to the link's
+# top edge, each in a region at its own share of that path:
+#
+# - The transmit port slices right at the port, so that the port leg is a
+#   few microns and the leg to the mid-way slice has a whole cycle.
+# - The transmit mid-way slices at 65% of the path from the port, since the
+#   leg into the partition has its 420 ps share less clock to output.
+# - The receive slices at 25%, since their port legs lose 60 to 70 ps to
+#   the clock derate on about 600 ps of latency, which the budget counts
+#   from the mean arrival with no credit for the shared tree. The leg from
+#   the partition keeps its 420 ps share.
 #
 # The slices of links 2 to 5 and each link's own control, counters and reset
 # stage need no region: their pins lie above and below the strip over their
@@ -88,10 +94,11 @@ proc is_register {inst} {
 }
 
 # Synthesis keeps the slices' register names but not those of their gates.
-# A gate joins a slice when the slice's registers reach it through gates
-# alone, within a few levels, and no other slice's registers do.
+# A gate joins the slice whose registers reach it through the fewest gates,
+# within a few levels. A gate that two slices reach equally joins neither.
 proc claim_gates {block slice_lists} {
     set owner {}
+    set depth {}
     dict for {k members} $slice_lists {
         set frontier $members
         set seen {}
@@ -105,18 +112,19 @@ proc claim_gates {block slice_lists} {
                     foreach other [$net getITerms] {
                         set cell [$other getInst]
                         if {[dict exists $seen [$cell getName]] || [is_register $cell]} continue
-                        dict set seen [$cell getName] 1
+                        dict set seen [$cell getName] $level
                         lappend next $cell
                     }
                 }
             }
             set frontier $next
         }
-        foreach name [dict keys $seen] {
-            if {[dict exists $owner $name] && [dict get $owner $name] != $k} {
-                dict set owner $name -1
-            } else {
+        dict for {name level} $seen {
+            if {![dict exists $owner $name] || $level < [dict get $depth $name]} {
                 dict set owner $name $k
+                dict set depth $name $level
+            } elseif {$level == [dict get $depth $name] && [dict get $owner $name] ne $k} {
+                dict set owner $name -1
             }
         }
     }
@@ -134,12 +142,22 @@ proc cell_area {insts dbu} {
 
 set slice_lists {}
 for {set k 0} {$k < 6} {incr k} {
-    set slices [members_matching $block [list "u_slice${k}_*"]]
     set local [members_matching $block [link_patterns $k]]
-    if {![llength $slices] || ![llength $local]} {
-        utl::error FLW 902 "Link $k has [llength $slices] slice and [llength $local] control registers by name."
+    if {$k < 2} {
+        set groups [dict create port$k u_port_slice${k}_* tx$k u_slice${k}_tx_* rx$k u_slice${k}_rx_*]
+    } else {
+        set groups [dict create $k u_slice${k}_*]
     }
-    dict set slice_lists $k $slices
+    dict for {key pattern} $groups {
+        set slices [members_matching $block [list $pattern]]
+        if {![llength $slices]} {
+            utl::error FLW 902 "Link $k has no slice registers matching $pattern."
+        }
+        dict set slice_lists $key $slices
+    }
+    if {![llength $local]} {
+        utl::error FLW 902 "Link $k has no control registers by name."
+    }
     dict set slice_lists local$k $local
 }
 dict for {name key} [claim_gates $block $slice_lists] {
@@ -148,30 +166,34 @@ dict for {name key} [claim_gates $block $slice_lists] {
     }
 }
 
-set region_density 0.3
+# Each region spans its port's third of the edge, so the wires that cross
+# it toward the port spread over the whole height of the port.
+set region_density 0.25
 set edge_third [expr {($die_height - $notch_y) / 3.0}]
 foreach k {0 1} {
-    set members [dict get $slice_lists $k]
-    set area [cell_area $members $dbu]
     set link_x [expr {$::env(GATEWAY_SIDE_MARGIN) + $k * $::env(GATEWAY_LINK_PITCH)}]
     set port_y [expr {$notch_y + ([lindex {0.5 2.5 1.5} $k]) * $edge_third}]
     set link_center [expr {$link_x + $link_width / 2.0}]
-    set half [expr {0.40 * (($notch_x - $link_center) + ($port_y - $strip_bottom))}]
-    set center_x [expr {$notch_x - $half}]
-    set height [expr {min($edge_third, sqrt($area / $region_density / 2.0))}]
-    set width [expr {$area / $region_density / $height}]
-    set low_y [expr {max($notch_y, $port_y - $height / 2.0)}]
-    set box [list [expr {$center_x - $width / 2.0}] $low_y [expr {$center_x + $width / 2.0}] [expr {$low_y + $height}]]
-    set name slices_link$k
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $members {
-        $group addInst $inst
+    set path [expr {($notch_x - $link_center) + ($port_y - $strip_bottom)}]
+    foreach {key share} [list port$k 0.0 rx$k 0.25 tx$k 0.65] {
+        set members [dict get $slice_lists $key]
+        set area [cell_area $members $dbu]
+        set height [expr {$edge_third - 1.0}]
+        set width [expr {$area / $region_density / $height}]
+        set center_x [expr {min($notch_x - $share * $path, $notch_x - $width / 2.0 - 1.0)}]
+        set low_y [expr {max($notch_y, $port_y - $height / 2.0)}]
+        set box [list [expr {$center_x - $width / 2.0}] $low_y [expr {$center_x + $width / 2.0}] [expr {$low_y + $height}]]
+        set name slices_$key
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $members {
+            $group addInst $inst
+        }
+        utl::info FLW 903 [format "Region %s: %d cells, %.0f um2, %.1f %.1f %.1f %.1f." \
+            $name [llength $members] $area $x0 $y0 $x1 $y1]
     }
-    utl::info FLW 903 [format "Region %s: %d cells, %.0f um2, %.1f %.1f %.1f %.1f." \
-        $name [llength $members] $area $x0 $y0 $x1 $y1]
 }

@@ -23,5 +23,7 @@ foreach corner {slow fast} {
     define_scene scan_$corner -mode scan -liberty [dict get $corner_libraries $corner]
 }
 
+source $::env(GATEWAY_ROOT)/tools/hooks/top_repair_reach.tcl
+
 # The flow writes the constraints of the mode of commands.
 set_mode func
