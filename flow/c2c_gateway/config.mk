@@ -122,6 +122,7 @@ export GATEWAY_NOTCH_REPORT = $(GATEWAY_ROOT)/build/c2c_gateway/notch_congestion
 
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(GATEWAY_ROOT)/tools/hooks/top_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(GATEWAY_FLOW_DIR)/route_repair.tcl
 export GATEWAY_ROUTE_SETUP_LIMIT = -20
 export GATEWAY_ROUTE_GATE ?= report
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,68 @@
+Top setup closure
+=================
+
+The routed top of commit ``3e6f991`` missed setup at SS by 140.3 ps in
+sign-off. The failing ends fell into three groups, read from the sign-off
+report and from the router's table of failing paths on the routed database:
+
+- The input valid of every slice reached its 64 or 320 payload enables, so
+  a valid from a port crossed an AND, an OA21 and a buffer tree before the
+  multiplexers. These missed at every link, by 45 to 113 ps.
+- The CHI port legs of links 0 and 1 ran 250 to 300 um from the port to the
+  mid-way slices, at 600 to 1,200 ps/mm against 360 ps/mm for a well
+  buffered wire, and the slices' D pins carried hold buffers on the flit
+  paths.
+- Every port leg loses 60 to 90 ps to the 5% clock derate on about 650 ps of
+  latency, because the budget counts from the mean arrival and the input
+  paths get no credit for the shared tree.
+
+Runs
+----
+
+Each run went to global route (``make grt-top``) on the same routed
+partition views, and was judged there. Figures are the flow's own GRT
+report, func mode at SS.
+
+===  ==============================================  ========  =========  ========  ===========
+run  change                                          WNS ps    TNS ns     overflow  hold buffers
+                                                                                    after tree
+===  ==============================================  ========  =========  ========  ===========
+A    slice output entry loads when free; wires cut   -145.1    -165.8     102       31,506
+     to 120 um; setup repair past the worst end
+B    port slices on links 0 and 1; regions at 0,     -109.7    -112.2     924       41,831
+     30 and 65% of the path
+C    regions span the port's third; clock trunks     -66.1     -53.2      146       42,925
+     on M5 and up; gates claimed by fewest levels
+D    hold repair keeps 40 ps of setup                -44.4     -39.9      148       30,450
+E    payload multiplexer with the ready last (RTL),  -63.3     -59.8      70        36,846
+     taken back
+===  ==============================================  ========  =========  ========  ===========
+
+- A moved the worst ends to the receive ready of links 0 and 1, and the
+  tree's skew rose from 35 ps after the tree to 103 ps at global route,
+  because trunks routed on the lower layers came out late toward the
+  upper-left regions.
+- B's overflow lay in the regions, where the wires toward the ports crossed
+  22 um tall boxes in the middle of each port's third.
+- C first let a port slice claim every gate it shared with the slice behind
+  it. That pulled the mid-way slices' multiplexers into the port region
+  (4,249 cells), and the run was stopped at the floorplan. The rule that
+  stands gives a gate to the slice that reaches it through the fewest gates.
+- Without a setup margin, hold repair had padded the D pins behind the
+  slices' multiplexers, so the select paths lost up to 450 ps of buffers.
+- E left the receive ready paths where they were (synthesis rebuilt the same
+  cone) and moved the clock tree, so the RTL change was taken back.
+
+Run D routed (run F, the same inputs through detailed routing) gave func SS
+setup -41.3 ps (TNS -31.1 ns) and hold -12.2 ps at SS and -9.3 ps at FF by
+the flow's route report, with the clock tree at 597.5 to 643.1 ps (skew
+45.6 ps) at SS.
+
+What stays
+----------
+
+The receive ready of every link and the receive flit outputs of links 0 to
+2 are the last setup misses. Their port legs lose 60 to 90 ps to the derate
+alone, and a ready fans out to 320 multiplexers. Closing them needs a
+shorter top clock, so that the derate costs less, or a receive slice whose
+payload is gated by a clock gate that the tree places beside its registers.
