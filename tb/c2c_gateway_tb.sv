@@ -45,7 +45,8 @@ module c2c_gateway_tb;
   localparam int RING_RESET_MIN = 8;
   localparam int HEADER_LATENCY_MAX = 5;
   localparam int DATA_LATENCY_MAX = 6;
-  localparam int TX_HELD = 18;                // TX queue entries and the two of the slice
+  localparam int TX_HELD = 18;                // TX queue entries and the two of one slice
+  localparam int PORT_SLICE_HELD = 2;         // second transmit slice of links 0 and 1
   localparam int RX_STAGES = 4;               // RX output stage and slice entries
   localparam int PASS_FIRST = 16;             // ring cycles after the request starts
   localparam int PASS_LAST = 26;
@@ -224,6 +225,10 @@ module c2c_gateway_tb;
 
   function automatic int link_node(int k);
     return 1 + k;
+  endfunction
+
+  function automatic int tx_held(int k);
+    return k < 2 ? TX_HELD + PORT_SLICE_HELD : TX_HELD;
   endfunction
 
   task automatic set_enable(int k, bit on);

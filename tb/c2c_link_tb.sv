@@ -254,6 +254,10 @@ module c2c_link_tb;
     return 0;
   endfunction
 
+  function automatic int tx_held(int k);
+    return TX_HELD;
+  endfunction
+
   task automatic set_enable(int k, bit on);
     @(negedge clk_core);
     ctl_enable = on;

@@ -358,9 +358,9 @@
           agents[k].mesh.tx_count[3] != earlier[k])
         fail($sformatf("link %0d: the DUT still takes flits without credits", k));
       for (int c = 0; c < 4; c++)
-        if (agents[k].mesh.tx_count[c] - agents[k].far.received[c] != TX_HELD)
+        if (agents[k].mesh.tx_count[c] - agents[k].far.received[c] != tx_held(k))
           fail($sformatf("link %0d: the DUT holds %0d %s flits without credits, expected %0d", k,
-                         agents[k].mesh.tx_count[c] - agents[k].far.received[c], channel_name(c), TX_HELD));
+                         agents[k].mesh.tx_count[c] - agents[k].far.received[c], channel_name(c), tx_held(k)));
     end
     check_link_status(focus, ST_UP, 0, "credits withheld");
     u_ring.read_expect(link_node(focus), 8'h01, 32'h0);
@@ -391,11 +391,51 @@
       agents[k].mesh.set_ready(1000);
     cycles(200);
     settle(3000, "credits");
+    header_bursts("header bursts");
     cycles(150);
     check_full_credits("credits");
     next_focus();
     check_credit_register(focus, "end");
     check_no_fatal("credits");
+  endtask
+
+  // HEADER BURSTS
+  // A far die that enters UP straight from the DUT's READY has its first returns counted as the
+  // DUT enters UP, so REQ and SNP take two headers in a container. With the queues filled while
+  // the link was down and full DAT beats beside them, RSP then runs three credits ahead of what
+  // it sends. Withholding the REQ, SNP and DAT grants lets RSP send three headers beside the
+  // last beat and four once the DAT credit is spent. The DAT grants stop 0 to 3 cycles ahead.
+  task automatic header_bursts(string why);
+    for (int lead = 0; lead < 4; lead++) begin
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        agents[k].traffic_off();
+        agents[k].far.enable = 0;
+      end
+      fork
+        core_reset(CORE_RESET_MIN);
+        far_reset_all(CORE_RESET_MIN);
+      join
+      wait_core_out_of_reset();
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        agents[k].mesh.set_traffic(1000, 1000, 1000, 1000);
+        agents[k].mesh.mask_mode = MASK_FULL;
+        agents[k].far.skip_ready = 1;
+      end
+      cycles(100);
+      bring_up($sformatf("%s, DAT grants %0d cycles ahead", why, lead));
+      cycles(200);
+      for (int k = 0; k < NUM_LINKS; k++)
+        agents[k].far.hold_mask = 4'b1000;
+      cycles(lead);
+      for (int k = 0; k < NUM_LINKS; k++)
+        agents[k].far.hold_mask = 4'b1011;
+      cycles(40);
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        agents[k].far.hold_mask = 4'b0000;
+        agents[k].far.skip_ready = 0;
+      end
+      settle(2000, $sformatf("%s, DAT grants %0d cycles ahead", why, lead));
+    end
   endtask
 
   // BACK-PRESSURE
@@ -748,6 +788,48 @@
       agents[k].mesh.set_ready(1000);
     cycles(100);
     recover(1, "after a message without a free entry");
+
+    // REQ messages beyond the credits while the mesh takes one a cycle. Each step sends one more
+    // message ahead of the returns, so the queue's level rises by one, until every entry is in use
+    // and each message lands in the entry that leaves in the same cycle. The step after that
+    // finds no free entry. Messages the DUT dropped are the last of their epoch.
+    cycles(150);
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      agents[k].mesh.set_ready(1000);
+      agents[k].far.set_traffic(1000, 0, 0, 0, GEN_BURST);
+    end
+    cycles(100);
+    begin
+      bit overflowed[6];
+      bit all_overflowed;
+      all_overflowed = 0;
+      for (int k = 0; k < NUM_LINKS; k++)
+        overflowed[k] = 0;
+      for (int extra = 1; extra <= 40 && !all_overflowed; extra++) begin
+        for (int k = 0; k < NUM_LINKS; k++)
+          agents[k].far.overrun = extra;
+        for (int i = 0; i < 30; i++) begin
+          cycles(1);
+          all_overflowed = 1;
+          for (int k = 0; k < NUM_LINKS; k++) begin
+            if (!overflowed[k] && agents[k].far.fsm.state == ST_FATAL) begin
+              overflowed[k] = 1;
+              agents[k].new_epoch();
+              agents[k].far.set_traffic(0, 0, 0, 0, GEN_OFF);
+            end
+            all_overflowed &= overflowed[k];
+          end
+        end
+      end
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        agents[k].far.overrun = 0;
+        if (!overflowed[k])
+          fail($sformatf("link %0d: no credit overflow with up to 40 REQ messages beyond the credits", k));
+      end
+    end
+    fatal_checks(CAUSE_OVERFLOW, 0, 1, "messages beyond the credits");
+    cycles(100);
+    recover(0, "after messages beyond the credits");
     traffic(500, 500, 500, 500, MASK_RANDOM);
     cycles(300);
     settle(2000, "malformed end");

@@ -155,6 +155,7 @@ package c2c_far_die;
 
     link_fsm fsm;
     bit enable;
+    bit skip_ready;               // DOWN to UP on the DUT's READY, without a READY of its own
     bit in_reset;
     longint reset_cycle;
 
@@ -167,6 +168,7 @@ package c2c_far_die;
     longint occupied[4][$];
     int drain_permille[4];
     bit grant_hold;
+    logic [3:0] hold_mask;        // grants withheld per channel
     longint grant_total[4];
     longint grant_history[4][256];
     longint received[4];
@@ -177,6 +179,7 @@ package c2c_far_die;
     int gen_permille[4];
     int mask_mode;
     int queue_limit;
+    int overrun;                  // REQ messages sent beyond the credits
 
     // layout sweep
     bit sweep;
@@ -225,8 +228,11 @@ package c2c_far_die;
         credit_max[c] = header_credits;
       credit_max[CH_DAT] = DAT_CREDIT_MAX;
       enable = 1;
+      skip_ready = 0;
       in_reset = 0;
       grant_hold = 0;
+      hold_mask = '0;
+      overrun = 0;
       mask_mode = MASK_RANDOM;
       queue_limit = 4;
       sweep = 0;
@@ -398,8 +404,13 @@ package c2c_far_die;
 
       case (fsm.state)
         ST_DOWN: begin
-          if (in_valid && !box.basic_fault && enable && link_up && (box.st == ST_DOWN || box.st == ST_READY))
+          if (in_valid && !box.basic_fault && enable && link_up && (box.st == ST_DOWN || box.st == ST_READY)) begin
             fsm.state = ST_READY;
+            if (skip_ready && box.st == ST_READY) begin
+              fsm.state = ST_UP;
+              up_cycle = now;
+            end
+          end
         end
         ST_READY: begin
           if (!link_up)
@@ -515,7 +526,7 @@ package c2c_far_die;
 
       if (fsm.state == ST_UP) begin
         for (int c = 0; c < 4; c++)
-          if (free_count[c] > 0 && !grant_hold) begin
+          if (free_count[c] > 0 && !grant_hold && !hold_mask[c]) begin
             out_box.returns[c] = 1'b1;
             free_count[c]--;
             grant_total[c]++;
@@ -541,7 +552,8 @@ package c2c_far_die;
           for (int k = 0; k < 3; k++) begin
             int c;
             c = (first + k) % 3;
-            while (headers < room && take[c] < queue[c].size() && take[c] < credit[c]) begin
+            while (headers < room && take[c] < queue[c].size() &&
+                   take[c] < credit[c] + (c == CH_REQ ? overrun : 0)) begin
               take[c]++;
               headers++;
             end

@@ -19,6 +19,7 @@ package c2c_mesh;
     int offers[4];
     longint tx_count[4];
     bit fatal_ready_check;
+    logic [63:0] idle_state;
 
     // from the DUT
     int rx_permille[4];
@@ -42,6 +43,7 @@ package c2c_mesh;
       header_latency = 0;
       data_latency = 0;
       latency_samples = 0;
+      idle_state = 64'h9E37_79B9_7F4A_7C15 ^ index;
       for (int c = 0; c < 4; c++) begin
         tx_permille[c] = 0;
         tx_valid[c] = 0;
@@ -103,6 +105,17 @@ package c2c_mesh;
       forced_masks.push_back(mask);
     endfunction
 
+    // Flit lines carry fresh garbage while valid is low, so no stage may take data without its
+    // valid. A generator of its own leaves the $urandom sequence of the tests unchanged.
+    function logic [319:0] idle_flit();
+      logic [319:0] flit;
+      for (int w = 0; w < 5; w++) begin
+        idle_state = idle_state * 64'd6364136223846793005 + 64'd1442695040888963407;
+        flit[64*w +: 64] = idle_state;
+      end
+      return flit;
+    endfunction
+
     // a single flit on the next cycle, used for isolated messages
     function void offer(int channel);
       offers[channel]++;
@@ -149,6 +162,8 @@ package c2c_mesh;
           tx_valid[c] = 1;
           tx_flit[c] = new_flit(c);
         end
+        if (!tx_valid[c])
+          tx_flit[c] = idle_flit();
 
         // RECEIVE CHANNEL
         if (c != CH_DAT)

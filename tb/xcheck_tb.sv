@@ -118,17 +118,18 @@ module c2c_xcheck_side (
     c2c_rx_ctrl <= loop_ctrl;
   end
 
-  // flits with masks of every kind
+  // Flits with masks of every kind. A flit line is unknown while its valid is low, so an
+  // unknown that reaches a control output through a stage that takes data without valid shows.
   always @(posedge clk) begin
     if (traffic) begin
       count <= count + 8'd1;
       if (!tx_req_valid || tx_req_ready === 1'b1) begin
         tx_req_valid <= count[0];
-        tx_req_flit <= {8{count}};
+        tx_req_flit <= count[0] ? {8{count}} : 64'bx;
       end
       if (!tx_snp_valid || tx_snp_ready === 1'b1) begin
         tx_snp_valid <= count[1];
-        tx_snp_flit <= {8{count ^ 8'h5A}};
+        tx_snp_flit <= count[1] ? {8{count ^ 8'h5A}} : 64'bx;
       end
       if (!tx_rsp_valid || tx_rsp_ready === 1'b1) begin
         tx_rsp_valid <= 1'b1;
@@ -136,7 +137,7 @@ module c2c_xcheck_side (
       end
       if (!tx_dat_valid || tx_dat_ready === 1'b1) begin
         tx_dat_valid <= count[2] | count[0];
-        tx_dat_flit <= {{32{count}}, 56'h0, count * 8'd29};
+        tx_dat_flit <= (count[2] | count[0]) ? {{32{count}}, 56'h0, count * 8'd29} : 320'bx;
       end
     end
   end
