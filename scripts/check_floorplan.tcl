@@ -556,10 +556,12 @@ proc clock_root {iterm} {
     return none
 }
 
-# Repair puts buffers and inverters into the chains' nets.
+# Repair puts buffers and inverters into the chains' nets, the kit's clock
+# inverters (CKINVDC) among them.
 proc repeater {inst} {
     set name [[$inst getMaster] getName]
-    expr {[string match "BUF*" $name] || [string match "HB*" $name] || [string match "INV*" $name]}
+    expr {[string match "BUF*" $name] || [string match "HB*" $name] || [string match "INV*" $name] \
+        || [string match "CKINV*" $name]}
 }
 
 proc next_loads {net} {
