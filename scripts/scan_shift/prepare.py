@@ -237,7 +237,7 @@ def write_cells(needed, kit_dir, extra_models, path):
 
 # CONNECTIVITY
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_[A-Z]+$|^assign$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_[A-Z]+$")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_[A-Z]+$")
 SCAN_FLOP = re.compile(r"^SDF([HL])\w*_ASAP7_75t_[A-Z]+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_[A-Z]+$")
 
