@@ -647,16 +647,24 @@ all R0. The origins are snapped to 0.576 um, the common track pitch of M3 to
 M7, and the channels are 10.0 um. The rows in the channels are removed,
 because they are too short for taps, so the channels carry wires only. The
 slices for links 2 to 5 and each link's control and counters settle in the
-strip above their link without a region. The slices for links 0 and 1 sit in
-regions at 40% of the path from their port on the notch's vertical edge,
-because the port leg has 690 - 345 - 21 = 324 ps less setup and the leg
-across the top has the partition's 420 ps less clock to output.
+strip above their link without a region. Links 0 and 1 have three slice
+regions each, on the path from their port on the notch's vertical edge to
+the link's top edge, and each region spans the port's third of that edge so
+that the wires crossing it spread over the port's height:
 
-The slack at placement is set by the RX port leg of link 0
-(``u_slice0_rx_dat`` to ``chi0_rx_dat_flit``), whose slices are 40% of about
-570 um from port 0, while the leg from link 0 to the slice has +38 ps. The
-split is at its balance within the noise of placement, and the miss is wire
-length in the notch geometry rather than logic.
+- The transmit port slices sit right at the port. Their port leg is a few
+  microns, and the leg to the mid-way slice has a whole cycle.
+- The transmit mid-way slices sit at 65% of the path from the port. The leg
+  into the partition has the partition's 420 ps share less clock to output.
+- The receive slices sit at 25% of the path. Their port legs have
+  690 - 345 - 21 = 324 ps less setup, and lose 60 to 90 ps of that to the 5%
+  clock derate on about 650 ps of latency, because the budget counts from
+  the mean arrival with no credit for the shared tree. The leg from the
+  partition keeps its 420 ps share.
+
+A gate joins the slice whose registers reach it through the fewest gates, so
+the multiplexers of a mid-way slice stay with it and not with the port slice
+that feeds them.
 
 The outline is as small as the partition row allows, and the top's own
 logic fills only 6.7% of the rows after placement, against the 62% starting
@@ -925,7 +933,20 @@ routing:
   output entry through a data enable, for the same reason.
 
 Later RTL changes need a reason from a sign-off report, a review or a
-failing test, and each names it in its commit.
+failing test, and each names it in its commit. Changes after the freeze:
+
+===========  ==========================================  ==========================================
+commit       change                                      reason
+===========  ==========================================  ==========================================
+``46a8c66``  the slice's output entry loads whenever     sign-off slack report of the routed top
+             it is free, so the input valid reaches      (commit ``3e6f991``): the valid of every
+             only the flags                              slice reached its payload enables and
+                                                         missed by 45 to 113 ps at every link
+``46a8c66``  a second slice at the port on each          the same report: the CHI port legs of
+             transmit channel of links 0 and 1           links 0 and 1 missed by up to 140 ps
+===========  ==========================================  ==========================================
+
+The partition's RTL is unchanged since the freeze.
 
 The outlines are frozen with the RTL:
 

@@ -21,8 +21,8 @@ Results
      - left
    * - partition
      - 28 of 30 and 18 of 20 caught (149 s)
-     - 29 of 30 and 19 of 20 caught (114 s)
-     - ``credit_ctrl.v:91``, ``tx_packer.v:407``
+     - 29 of 30 and 19 of 20 caught (190 s)
+     - ``credit_ctrl.v:91``, ``tx_packer.v:407``, both equivalent
    * - top
      - 27 of 30 and 20 of 20 caught (1032 s)
      - 29 of 30 and 20 of 20 caught (877 s)
@@ -64,24 +64,77 @@ The blocked write then overwrites entry 18, and the first flit drained in
    BENCH FAIL 5313000: link 0 to mesh REQ: unexpected flit ... at cycle 7699
 
 ``credit_ctrl.v:91``, ``candidate > 5'd0`` stuck at 0 for the RSP channel. The
-mutated term is the one for a spend of four headers in one container (its
-candidate is the counter minus 4). It is equivalent, because a channel never
-takes more than two headers in a container. A channel takes at least one
-waiting header in every container in which it has a credit, because REQ always
-has room and SNP and RSP lose room only to a channel that takes two or more. A
-return adds at most one credit a container. So once the counter is at least 1
-the queue holds at most one header, and once the queue holds two the counter is
-0. The only exception is the first container in ``UP`` after a return counted
-on entry, where the counter is 1, which allows a take of two. Four headers of
-one channel in a container would need the counter at 3 or more with four
-queued, which never happens.
+mutated term is the one for a spend of four headers in one container, whose
+candidate is the counter plus the container's return minus 4. The term is 1
+only when RSP takes four headers with the counter and the return at 5 or
+more. We used to call the mutant equivalent because a channel never takes more
+than two headers in a container. That is wrong, because the header-burst step
+of the credits test makes RSP take three and four. The mutant is still
+equivalent, for the reason below.
+
+The credits test reaches that step at the partition. A probe in a debug build
+(not part of the bench) counted the RSP spends of three or more in the
+partition's run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - headers taken
+     - counter plus return
+     - containers
+   * - 3
+     - 3
+     - 1
+   * - 3
+     - 4
+     - 1
+   * - 4
+     - 4
+     - 1
+
+The one spend of four leaves the counter at 0, where the term is 0 in the
+good design as well. No input can do better, because RSP never holds more than
+three credits while two or more of its headers wait. The proof rests on three
+facts: a TX queue gains at most one header a cycle, a container returns at
+most one credit a channel, and the only credit that arrives without a select is
+the return counted on the entry to ``UP``, once after each core reset.
+
+- A channel that room does not limit takes as many headers as its credit and
+  its queue allow. Afterwards its counter or its queue is empty, so it takes at
+  most one header in the next container.
+- REQ never wants more than two headers and a container has room for three,
+  so room never limits it. It takes at most two in its first container in
+  ``UP`` and at most one after.
+- Room limits SNP only where REQ took two. SNP takes at most two in each of the
+  first two containers and at most one after them.
+
+From the third container on, REQ and SNP therefore leave RSP room for at least
+one header. Every select in ``UP`` that leaves an RSP header waiting leaves the
+RSP counter at 3 or less, by induction:
+
+- Where room does not limit RSP, its counter or its queue is empty afterwards.
+- Where room limits RSP from the third container on, RSP still takes a header,
+  so the counter does not rise. RSP held two or more headers, so the previous
+  select left one waiting as well, with the counter at 3 or less.
+- RSP gets no room at all only in the first two containers, where the entry
+  credit and two returns bring the counter to 3 at most.
+
+A spend of four needs four credits and four waiting headers. The previous
+select then left a header waiting and the counter at 3 or less, so the counter
+plus the return is exactly 4 and the candidate is 0. The prover leaves the
+mutant undecided because the bound depends on the whole history since reset.
+The same probe, over the credits test and a random mix of withheld grants,
+mesh rates and entries to ``UP`` with and without ``READY``, found at most 1
+REQ or SNP credit and at most 3 RSP credits while two or more headers of the
+channel waited.
 
 ``tx_packer.v:407``, the clock-gate enable of granule 1 stuck at 1. It is
 equivalent. Granule 1 of the assembled container is nonzero only when a
-select bit of granule 1 is set, and then ``used[1]`` is set too. The register
-loads whenever the granule is used and once more after, and it loads during
-reset, so it holds zero whenever its gate is closed, which is what the mutant
-loads in those cycles. Only power changes.
+select bit of granule 1 is set, and then ``used[1]`` is set too. No DAT
+header or data lands in granule 1, because the header sits in granule 7-N with
+N at most 4. The register loads whenever the granule is used and once more
+after, and it loads during reset, so it holds zero whenever its gate is
+closed, which is what the mutant loads in those cycles. Only power changes.
 
 Top survivors
 -------------
