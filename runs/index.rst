@@ -28,9 +28,18 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 16    c2c_gateway  routed on run 9's views (15:18)     -87.5       -114,111   -5.9      581       notch    
 17    c2c_gateway  RX slice regions (taken back)       -123.6 grt  -228,548   -2.4      88,444             
 18    c2c_gateway  routed, 3e6f991                     -116.6      -207,997   -2.3      777       notch    13,896 um2
+19    c2c_gateway  grt, run A (slice enable, cuts)     -145.1 grt  -165,764   +0.8      102                 
+20    c2c_gateway  grt, run B (port slices, regions)   -109.7 grt  -112,202   -0.5      924                 
+21    c2c_gateway  grt, run C (spans, clock trunks)    -66.1 grt   -53,221    +4.1      146                 
+22    c2c_gateway  grt, run D (hold keeps setup)       -44.4 grt   -39,850    +0.1      148                 
+23    c2c_gateway  grt, run E (ready last, taken back) -63.3 grt   -59,778    +0.3      70                  
+24    c2c_gateway  routed, run F (= D)                 -41.3       -31,092    -12.2     148       notch    
+25    c2c_gateway  routed repair, 801ea6f              -36.4       -26,446    +3.5      148       notch    15,690 um2
+26    c2c_gateway  sign-off on run 25                  -42.7       -32,970    met                notch    
+27    c2c_link     whole sign-off, c27151a (PASS)      +14.9       0          +2.8      0         0        13,614 um2
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
-From run 11 on, slack is on the propagated tree; rows 13 to 15 are
+From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 and 27 are
 sign-off's own figures, the others the flow's. "notch" marks the 10,922
 router markers between the CHI pins and the notch.
 
@@ -39,4 +48,5 @@ Records: `HDR_DEPTH and the first synthesis <depth.rst>`_,
 `Top placement <top_placement.rst>`_, `Mutants <mutants.rst>`_,
 `Coverage <coverage.rst>`_, `Partition clock tree and routing <link_route.rst>`_,
 `V1 corner spacing <drc.rst>`_, `Static IR drop <ir.rst>`_,
-`Top clock tree and routing <top_route.rst>`_, `Sign-off runs <signoff.rst>`_.
+`Top clock tree and routing <top_route.rst>`_, `Top setup closure <top_closure.rst>`_,
+`Sign-off runs <signoff.rst>`_.

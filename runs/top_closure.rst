@@ -58,6 +58,29 @@ setup -41.3 ps (TNS -31.1 ns) and hold -12.2 ps at SS and -9.3 ps at FF by
 the flow's route report, with the clock tree at 597.5 to 643.1 ps (skew
 45.6 ps) at SS.
 
+Repair on the routed database
+-----------------------------
+
+The detailed route stage now repairs setup and hold on extracted parasitics
+with both modes loaded (commit ``801ea6f``). One round was kept and the
+next was undone for too little gain:
+
+::
+
+    Routed: setup slack -40.981, total -30790.033, hold slack -12.415
+    Round 1 kept: setup slack -36.311, total -27244.098, hold slack 3.448
+
+The flow's route report on that layout reads func SS setup -36.4 ps (TNS
+-26.4 ns) and hold +17.9 ps at SS and +3.5 ps at FF, for 9,321 hold
+buffers, and sign-off reads setup -42.7 ps (2,058 of 37,858 endpoints) with
+hold met everywhere. Flat timing of the same layout (``make flat-timing``)
+gives func SS setup -53.5 ps and FF hold +1.8 ps.
+
+A trial that kept a fifth of the slew limit in hand on the ``scan_en`` tree
+and ran the routed repair's design pass on ports under case analysis gave
+setup -40.2 ps by sign-off, but 139 pins over the slew limit against 94,
+and was not kept.
+
 What stays
 ----------
 
