@@ -27,6 +27,21 @@ foreach row [$block getRows] {
 }
 utl::info FLW 901 [format "Removed %d rows between the bottom band (%.2f um) and the strip (%.2f um)." $removed $band_top $strip_bottom]
 
+# The container ports stand 0.4 um into the die on M4 and M5, so the grid
+# has no via stack to the rail at y = 0.27 um under them, and the two rows
+# that share that rail were fed along M1 alone from up to 60 um away (a
+# static drop of 36 mV at SS in sign-off on the layout of commit 9e000fc).
+# Those two rows are left out.
+set edge_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round(0.54 * $dbu)} {
+        odb::dbRow_destroy $row
+        incr edge_rows
+    }
+}
+utl::info FLW 905 "Removed $edge_rows rows along the bottom edge, under the container ports."
+
 # The row cut keeps one row under the notch whose upper rail the grid does
 # not draw, which would leave its taps unfed. That row ends at the notch.
 foreach row [$block getRows] {

@@ -16,15 +16,19 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 # BUMP LAYERS
 # M8 and M9 carry supply only. The package's bumps stand on a 40 um grid
 # for each rail, VDD at 10 + 40i and VSS at 30 + 40i in both x and y, with
-# a 16 um pad. Each bump column gets two M9 straps of its own net, 10 um
-# apart, so that both lie under the pad. M8 alternates the nets every 5 um
-# and carries the current sideways from the bump columns, most of all to
-# the die's right edge, where the last VDD column stands 42 um inside. The
-# straps reach the die edge, or pdngen would trim them short of the pads in
-# the outer bump rows.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 5 -extend_to_boundary
-foreach {offset net} {5 VDD 15 VDD 25 VSS 35 VSS} {
-    add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 40 -offset $offset -nets $net -extend_to_boundary
+# a 16 um pad. Each bump column gets five M9 straps of its own net, 3.5 um
+# apart and all under the pad. M8 alternates the nets every 3 um and carries
+# the current sideways from the bump columns. Both layers use the widest
+# strap that the deck allows (2 um): each link draws about 0.3 A a rail over
+# 0.024 mm2, and with 1.6 um straps 10 um apart the drop on M8 and M9 came to
+# several percent. Each group of five is one command, because pdngen drops
+# every second strap of a net that separate commands put 3.5 um apart.
+# The straps reach the die edge, or pdngen would trim them short of the pads
+# in the outer bump rows.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6 -offset 2 -extend_to_boundary
+foreach {first net} {3 VDD 23 VSS} {
+    add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.5 -pitch 40 -offset $first \
+        -nets [lrepeat 5 $net] -extend_to_boundary
 }
 
 # The deck wants the V6 and V8 cuts further apart than the default arrays put them.

@@ -16,7 +16,7 @@ def parse_arguments():
     parser.add_argument("--vdd-offset", type=float, default=10.0, help="first VDD bump in x and y, um")
     parser.add_argument("--vss-offset", type=float, default=30.0, help="first VSS bump in x and y, um")
     parser.add_argument("--pad", type=float, default=16.0, help="pad width, um")
-    parser.add_argument("--straps", type=float, nargs="+", default=[-5.0, 5.0],
+    parser.add_argument("--straps", type=float, nargs="+", default=[-7.0, -3.5, 0.0, 3.5, 7.0],
                         help="x of the net's straps under a pad, from the bump centre, um")
     parser.add_argument("--along", type=float, nargs="+", default=[-6.0, 0.0, 6.0],
                         help="y of the points on each strap, from the bump centre, um")
