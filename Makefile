@@ -80,6 +80,21 @@ slack-top: route-top
 	    build/c2c_gateway/route_report.txt > build/c2c_gateway/routed_slack.txt
 	scripts/check_slack.sh c2c_gateway build/c2c_gateway/routed_slack.txt
 
+# Static IR drop of the top's grid from M6 up, with each link's current spread
+# over its supply pins, plus the partition's own worst drop (0.92% in its
+# whole sign-off run on the layout of commit c27151a). It stands in for the
+# sign-off's figure, which loads each link at its centre. Exit 1 is a miss,
+# which counts as open while signoff/pending lists c2c_gateway:ir.
+IR_BLOCK_DROP_PCT ?= 0.92
+.PHONY: ir-top
+ir-top: route-top
+	@python3 scripts/power/ir_grid.py --def build/c2c_gateway/final.def --lef build/c2c_link/abstract/c2c_link.lef \
+	    --config signoff/c2c_gateway.toml --platform build/kit/asap7 --block-drop-pct $(IR_BLOCK_DROP_PCT) \
+	    --report build/c2c_gateway/ir_grid.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^c2c_gateway:ir[[:space:]]" signoff/pending; then \
+	    echo "OPEN c2c_gateway: static IR drop over its limit (listed in signoff/pending)"; exit 0; fi; \
+	exit $$status
+
 # WHOLE SIGN-OFF, ONE LEVEL AT A TIME
 signoff: signoff-link signoff-top
 
@@ -99,6 +114,6 @@ equiv-top-placed:
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= kit bench-link bench-top xcheck coverage-link coverage-top mutants-link mutants-top \
     route-link slack-link clock-link check-link equiv-link abstract-link \
-    route-top slack-top check-top equiv-top-placed scan-shift flat-timing check-withdrawn
+    route-top slack-top check-top ir-top equiv-top-placed scan-shift flat-timing check-withdrawn
 ci:
 	scripts/ci.sh $(CI_STEPS)
