@@ -18,18 +18,20 @@ M1/M2  rails of the top's rows     0.018       0.54               M5 through sta
 M5     free area only              0.12        2.16               M6
 M6     free area only              0.288       4.32               M7, cut pitch 0.078
 M7     whole die, over the links   0.544       10.8               the links' M6 pins, cut pitch 0.078
-M8     supply only                 1.6         10 (nets every 5)  M7
-M9     supply only, under bumps    1.6         two per 40         M8, cut pitch 0.114
+M8     supply only                 2.0         6 (nets every 3)   M7
+M9     supply only, under bumps    2.0         five per 40        M8, cut pitch 0.114
 =====  ==========================  ==========  =================  ====================================
 
-M9 has two straps of a net under each bump column, 5 um either side of the
-bump, so that both lie under its 16 um pad. M8 alternates the nets every
-5 um. M8 and M9 reach the die edge, because pdngen otherwise trims a strap
+M9 has five 2 um straps of a net under each bump column, 3.5 um apart, so
+that all lie under its 16 um pad. M8 alternates the nets every 3 um. Both
+use the widest strap that the deck allows. The five straps of a column are
+one pdngen command, because pdngen dropped every second strap of a net that
+separate commands placed 3.5 um apart. M8 and M9 reach the die edge, because
+pdngen otherwise trims a strap
 at its last via, short of the pads in the outer bump rows. The links' macro
-grid only joins their M6 pins to the M7 straps that cross them. The grid
-has 11,258 V6 arrays, 5,405 V7 and 2,903 V8 arrays. The one warning left
-(PDN-0110) is an M7 VSS strap at x = 1089.6 um that overlaps an M8 strap by
-8 nm and so gets no via there. It has vias on the straps below.
+grid only joins their M6 pins to the M7 straps that cross them. The first grid (1.6 um M8 and M9 straps, two of a net
+under each bump column, M8 nets every 5 um) was used up to commit
+``9e000fc``.
 
 Sources
 -------
@@ -38,9 +40,9 @@ Sources
 DEF of the top with its grid, and places VDD bumps at (10 + 40i, 10 + 40j)
 and VSS bumps at (30 + 40i, 30 + 40j). It keeps only the bumps whose whole
 16 um pad lies inside the L outline, so 183 VDD and 168 VSS bumps. Each
-pad becomes six source points, three along each of the two M9 straps under
-it (at the bump's y and 6 um either side), as the pad touches those straps
-over its width. The script writes the ``sources.VDD`` and ``sources.VSS``
+pad becomes fifteen source points, three along each of the five M9 straps
+under it (at the bump's y and 6 um either side), as the pad touches those
+straps over its width. The script writes the ``sources.VDD`` and ``sources.VSS``
 lines of the top's sign-off configuration, and the same points as source
 files for OpenROAD::
 
@@ -141,14 +143,70 @@ feeds its rows from 0.12 um M5 straps every 5.4 um with no M2 rails, and the
 macros' M4 bars from the same straps. It needs a denser mesh (M2 rails as
 at the top, wider or closer M5 over the macro columns) before sign-off.
 
+Routed top
+----------
+
+Sign-off's ``ir`` check on the routed top of commit ``801ea6f`` read 10.1%
+on VDD (70.6 mV) and 9.2% on VSS, at the links' centres. Its current file
+(``ir/VDD.current.csv``) shows how it loads a hardened block. Of link 5's
+0.296 A, 0.225 A entered the link's M6 pins through the V6 stacks of the M7
+strap at x = 1001.0 um, the one nearest the link's centre, and the rest
+through the next strap at x = 1011.8 um. The link's other 390 or so V6
+stacks carried almost nothing. So the figure measures each link as a line
+load of 0.3 A down its middle, which the partition's own grid spreads over
+its 0.024 mm2. We list this as a tool limitation in signoff/pending.
+
+The same run showed a second, real fault. With the links at no current
+(sign-off found no partition run under build/ at first), the top's own cells
+read 36.2 mV (5.2%) on VDD, all on the rail at y = 0.27 um between x = 750
+and 880 um. The container ports stand 0.4 um into the die on M4 and M5, so
+pdngen placed no M2-to-M5 via stack on that rail under them, and the two
+rows that share it were fed along M1 from up to 60 um away. The floorplan
+now leaves those two rows out.
+
+Own check
+---------
+
+``scripts/power/ir_grid.py`` (``make ir-top``, in CI) stands in for the
+sign-off figure. It builds the VDD and VSS networks of the top's M6, M7,
+M8 and M9 straps and the V6, V7 and V8 arrays from the final DEF, places
+the partition's M6 pins at each link, holds the bump points of the sign-off
+configuration at the supply, and solves by conjugate gradients. Each link
+draws its whole sign-off power (205.6 mW) spread along its pins, and the
+top's cells draw the rest of the top's sign-off power spread over the free
+area at the nearest top M6 node. Sheet resistances come from the platform's
+``setRC.tcl`` (M6 0.380, M7 0.401 ohm/sq, M8 and M9 taken as M7), with 8.2,
+8.2 and 6.3 ohm for a V6, V7 and V8 cut. The partition's own worst drop
+(0.92%, from its whole sign-off run) is added at the link pins. A rail over
+2.0% exits 1, and any fault (missing section, unparsed line, a source off
+its strap, no path to a bump, no convergence) exits 2.
+
+=====================================  ====  ===========  ============  ==========
+layout                                 rail  grid worst   with block    worst link
+=====================================  ====  ===========  ============  ==========
+``801ea6f``, 1.6 um M8 and M9          VDD   22.4 mV      4.12%         u_link5
+``801ea6f``, 1.6 um M8 and M9          VSS   15.5 mV      3.14%         u_link2
+``b682f8b``, 2 um M8 and M9            VDD   13.3 mV      2.82%         u_link5
+``b682f8b``, 2 um M8 and M9            VSS   8.9 mV       2.19%         u_link2
+=====================================  ====  ===========  ============  ==========
+
+With ``--centre-load``, which puts each link's current on the M7 column
+nearest its centre as sign-off does, the script read 52.1 mV at link 1 on
+the ``801ea6f`` layout, where sign-off read 70.6 mV. For the same load the
+script reads about three quarters of sign-off's figure, so its figures lean
+optimistic, and a pass near the limit would not be trusted. The worst VDD pins are at link 5's east end: the
+last VDD bump column stands at x = 1050 um, 37 um short of the link's edge,
+and only M8 carries current east of it. Links 0 to 4 read 5.0 to 6.9 mV.
+
+It was seen failing on bad inputs: a DEF with the M8 wires removed (exit 2,
+a link pin strap with no path to a bump), 2,000 mW a link (exit 1, 30.8%),
+a configuration with the source lines cut away (exit 2), and each layout's
+DEF with the other layout's bump points (exit 2, a point off its strap).
+
 Not checked
 -----------
 
-* Sign-off's own IR check was not run, since neither layout is routed and
-  the workload has not run on a final netlist. If it maps a block's current
-  to one node as OpenROAD's command does, it will read about 6% at the top
-  whatever the grid.
-* The new via arrays have not been through the DRC deck. The cut pitches are
-  those that passed it before (0.078 on V6, 0.114 on V8, the default on V7).
-* Current density, the top's clock tree and decap were not looked at.
-* The activity of 0.1 is an estimate, not the workload's.
+* M1 to M5 of the top, and the partition's own grid, are not in the own
+  check: the first is left to sign-off's figure for the top's cells, and the
+  second is the partition's own run, added as a number.
+* Current density was not judged.

@@ -6,6 +6,9 @@ Partition, whole run
 
 ``signoff run signoff/c2c_link.toml --record`` on the routed partition of
 commit ``c27151a``, whose RTL, constraints and layout are unchanged since.
+It was run again on 2026-12-24 (``-j 8``, 2,018 s) from a fresh build of
+commit ``9e000fc``, because the top's levels check reads the partition's
+run under build/, and gave SIGNOFF PASS with the same figures.
 The testbench changes of this landing (idle flit lines driven with new data)
 were made while it ran, so its bench, gatesim and power checks saw either the
 old or the new mesh agent. It is signed off.
@@ -62,52 +65,65 @@ testbench now drives new data on idle flit lines.
 Top, whole run
 --------------
 
-``signoff run signoff/c2c_gateway.toml --record`` on the routed top of
-commit ``3e6f991`` was still running at this landing. The checks it had
-finished:
+``signoff run signoff/c2c_gateway.toml --record -j 12`` on the routed top
+of commit ``b682f8b`` (2026-12-24, 04:13 to 05:44). Excerpt, with the
+notes and the pending text of each open item cut:
 
 ::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
-    N/A   frozen       the configuration freezes nothing
-    PASS  size         2 of 2 items passed, 32 s
-            note: cells inside c2c_link are not counted
-    PASS  design       14 of 14 items passed, 39 s
-    PASS  structure    6 of 6 items passed, 53 s
-    N/A   antenna      the kit has no antenna rules
-    PASS  bench        16 of 16 items passed, 108 s
-    PASS  equiv        6 of 6 items passed, 144 s
-            note: compared only with scan_en = 0
-            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 99 more
-    FAIL  crossings    1 of 2 items passed, 145 s
-                scheme = "synchroniser"; from = ["u_ring_node.acknowledge", "u_ring_node.request"]
-    PASS  coverage     3 of 3 items passed, 151 s
-    PASS  rtl          6 of 6 items passed, 162 s
-            note: compared only with scan_en = 0
-            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 99 more
-    PASS  gatesim      24 of 24 items passed, 442 s
-    PASS  grid         7 of 7 items passed, 634 s
-    PASS  parasitics   3 of 3 items passed, 645 s
-    PASS  electrical   13 of 13 items passed, 650 s
-            note: neither Liberty nor the SDC limits fanout
-    FAIL  slack        33 of 36 items passed, 655 s
-            fail setup/func/SS: -0.14029 ns (at least 0), chi0_tx_dat_flit[154] to u_slice0_tx_dat.main_data_n[154]$_DFFE_PP_/D; 5319 of 33697 endpoints miss, by 206.5 ns in all
-            fail output_setup/func/SS: -0.034112 ns (at least 0), u_slice0_tx_snp.ready$_DFF_P_/QN to chi0_tx_snp_ready; 59 of 6303 endpoints miss, by 0.7126 ns in all
-    PASS  corners      11 of 11 items passed, 655 s
-            note: one set of RC rules serves the slow and the fast corner
-    PASS  macros       7 of 7 items passed, 668 s
-            note: fakeregfile_64x64 is not placed at this level, so its views were not compared
-    PASS  power        4 of 4 items passed, 684 s
-            note: activity comes from a run without cell delays, so glitch power is left out
-            note: each c2c_link counts with the 201.1 mW of its own run
-    ERROR placement    3 of 4 items passed, 689 s
-            error legal: check_placement gave no verdict; see /var/cache/garut-c2c/build/signoff/c2c_gateway/placement/legal.log
-    PASS  mutants      2 of 2 items passed, 991 s
-            note: all: set aside by rule, without proof, and redrawn: 26. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
-            note: survivor 1 (all): rtl/rx_output_stage.v:38: u_link2.u_rx_unpacker.gen_channel[0].u_queue.u_output.active_next stuck at 1 in 'active_next & (back_valid_q | take | (front_valid_q & ~transfer))', in the logic of u_link2.u_rx_unpacker.gen_channel[2].u_queue.u_output.front_valid_q
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    6 of 6 items passed, 64 s
+    PASS  design       14 of 14 items passed, 94 s
+    PASS  bench        16 of 16 items passed, 110 s
+    PASS  coverage     3 of 3 items passed, 170 s
+    PASS  crossings    8 of 8 items passed, 175 s
+    PASS  equiv        6 of 6 items passed, 184 s
+    OPEN  placement    3 of 4 items passed, 187 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log
+    PASS  rtl          6 of 6 items passed, 192 s
+    PASS  gatesim      24 of 24 items passed, 622 s
+    PASS  parasitics   3 of 3 items passed, 710 s
+    OPEN  electrical   11 of 13 items passed, 715 s
+            fail slew/func/SS: 3 pins over; worst load_slew13198/A 0.3272 ns (at most 0.32), load_slew13203/A 0.3249 ns (at most 0.32)
+            fail slew/scan/SS: 3 pins over; worst load_slew13198/A 0.3272 ns (at most 0.32), load_slew13203/A 0.3249 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed, 720 s
+            fail setup/func/SS: -0.032244 ns (at least 0), chi0_rx_dat_ready to u_slice0_rx_dat.main_data_n[102]$_DFFE_PP_/D; 845 of 37871 endpoints miss, by 10.7 ns in all
+            fail hold/func/FF: -0.002366 ns (at least 0), chi1_tx_snp_valid to u_port_slice1_tx_snp.main_valid$_DFFE_PP_/D; 20 of 37868 endpoints miss, by 0.02003 ns in all
+            fail hold/scan/FF: -0.002366 ns (at least 0), chi1_tx_snp_valid to u_port_slice1_tx_snp.main_valid$_DFFE_PP_/D; 20 of 37972 endpoints miss, by 0.02002 ns in all
+    PASS  corners      11 of 11 items passed, 721 s
+    PASS  power        4 of 4 items passed, 722 s
+            note: each c2c_link counts with the 205.6 mW of its own run
+    PASS  grid         7 of 7 items passed, 745 s
+    PASS  mutants      2 of 2 items passed, 1043 s
+    PASS  macros       7 of 7 items passed, 1108 s
+    OPEN  ir           0 of 2 items passed, 2235 s
+            fail drop/VDD: 7.7011 % (at most 2), 53.9 mV at u_link1 (273.195, 73.041)
+            fail drop/VSS: 7.6171 % (at most 2), 53.3 mV at u_link5 (1001.26, 72.657)
+    PASS  routing      6 of 6 items passed, 4064 s
+    ERROR exceptions   0 of 1 items passed, 4607 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+    ERROR constrained  0 of 1 items passed, 4607 s
+    ERROR clocks       0 of 1 items passed, 4607 s
+    PASS  drc          3 of 3 items passed, 4937 s
+            note: the deck ran on 770 of the die's 3850 windows; --seed draws others
+            note: 880005 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  lvs          7 of 7 items passed, 4993 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL c2c_gateway (not signed off): 21 passed; failed: clocks, sdc, constrained, exceptions; open: placement, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-The crossings entries that this run asked for (the top's ring node, its
-reset synchronizers and the scan inputs to the links) were added after it,
-and a run of the crossings check alone then passed all but the scan inputs,
-whose entry was added last and has not been run.
+Routing, DRC and LVS pass at the top for the first time in a whole run.
+The four checks that failed did not run to an end: they share one
+constraint audit of the func mode at SS, which walks every port, and it had
+finished 2,449 of the 12,822 ports' second pass when the 60 minute time-out
+ended it, while the DRC windows held the other cores. The configuration now
+sets ``patience = 6``. A run of these four checks alone (``--only clocks,sdc,constrained,exceptions``, own ``--out``) was started after the whole run and had not ended at this commit.
+
+Main figures: setup -32.2 ps (func SS), hold -2.4 ps (FF, both modes),
+power 1,352.5 mW with each link at 205.6 mW, cell area 15,167 um2 outside
+the links, wire length 2.09 m. The flow's route report on this layout reads
+setup -45.7 ps and hold +9.6 ps at FF, and flat timing (``make
+flat-timing``, in the CI run of commit ``d7413d8``) reads func SS setup
+-38.9 ps and FF hold -0.51 ps.

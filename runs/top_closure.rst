@@ -81,6 +81,46 @@ and ran the routed repair's design pass on ports under case analysis gave
 setup -40.2 ps by sign-off, but 139 pins over the slew limit against 94,
 and was not kept.
 
+Slew on the scan enable tree, hold at FF
+----------------------------------------
+
+Sign-off on the ``801ea6f`` layout found 94 pins of the ``scan_en`` tree
+over the 320 ps slew limit at SS, up to 377.7 ps at an INVx1 that drove six
+SE pins over 155 um of routed wire. The flow times nothing behind a port
+under case analysis, so its repair never sees those slews. The tree is now
+built without INVx1, INVx2 and BUFx2 and with 30% of the slew limit in hand
+(commits ``f58f0b0`` and ``b682f8b``). A trial with 20% in hand left three
+pins at up to 333.5 ps, and its routed repair, aimed 3 ps high on hold,
+left two FF hold misses of 0.9 ps that the flow read as +6.0 ps, so the
+routed repair now aims 10 ps high.
+
+=======================================  ==========  =========  ==========  ===========
+layout                                   setup ps    setup      hold FF ps  slew pins
+                                         (sign-off)  endpoints  (sign-off)  over, SS
+=======================================  ==========  =========  ==========  ===========
+``801ea6f``                              -42.7       2,058      met         94
+trial: 20% in hand, hold aimed 3 ps      -36.4       739        -0.9        3
+``b682f8b``: 30% in hand, hold 10 ps     -32.2       845        -2.4        3
+=======================================  ==========  =========  ==========  ===========
+
+The trial's figures come from ``signoff run --only electrical,slack`` on a
+build with six threads, not kept, and the last row from the whole sign-off
+run on the ``b682f8b`` layout. The flow's own report on that layout reads
+func SS setup -45.7 ps (TNS -31.2 ns) and hold +24.4 ps at SS and +9.6 ps
+at FF.
+
+The wider slew margin did not reach the last three pins (``load_slew13198``,
+``load_slew13203`` and ``load_slew12967``, up to 327.2 ps). All three sit on
+one net that a BUFx2 from the placement repair (``load_slew13161``) drives
+to 26 pins, which the tree's pass left alone. Also, hold at FF
+now misses by 2.4 ps on 20 CHI transmit inputs into the port slices of
+link 1. On the worst of them (``chi1_tx_snp_valid``) the flow reads
++10.4 ps. The difference lies in the clocks: sign-off takes the budget from
+another register near the mean (3.4 ps earlier), and puts the capture
+register 7.2 ps later. Both misses are small enough for an ECO on the
+routed database (hold buffers on the 20 D pins, a larger cell for
+``load_slew13161``), which is the next step.
+
 What stays
 ----------
 
