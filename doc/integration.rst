@@ -109,11 +109,12 @@ pin order.
 Power
 -----
 
-The block routes signals on M2 to M7. M8 and M9 carry only power, in 1.6 um
-straps, two a rail in every 40 um. The block is fed from the package's
-supply bumps, taken as a 40 um grid for each rail, VDD at (10 + 40i,
-10 + 40j) um and VSS at (30 + 40i, 30 + 40j) um from the die's lower left
-corner, each a 16 um pad over two M9 straps of its net. Static IR drop is
+The block routes signals on M2 to M7. M8 and M9 carry only power, in 2 um
+straps: M8 alternates the rails every 3 um, and M9 has five straps of a rail
+under each bump column. The block is fed from the package's supply bumps,
+taken as a 40 um grid for each rail, VDD at (10 + 40i, 10 + 40j) um and VSS
+at (30 + 40i, 30 + 40j) um from the die's lower left corner, each a 16 um
+pad over five M9 straps of its net. Static IR drop is
 held to 3.0% a rail in all, shared as 1.0% inside each link and 2.0% at the
 top. Any drop in the package or the chip's grid comes on top of that. The 96
 macros are counted at 3.0 mW each, an estimate until the macros have

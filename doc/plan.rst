@@ -709,15 +709,15 @@ M5     0.12 um straps at 2.16 um, in the free area
 M6     0.288 um straps at 4.32 um, in the free area
 M7     0.544 um VDD and VSS pairs at 10.8 um over the whole die,
        joined to the links' M6 pins with a cut pitch of 0.078 um
-M8     1.6 um straps, two a rail in every 40 um
-M9     1.6 um straps, two a rail in every 40 um, joined to M8
-       with a cut pitch of 0.114 um
+M8     2 um straps, the rails alternating every 3 um
+M9     2 um straps, five a rail in every 40 um under its
+       bump column, joined to M8 with a cut pitch of 0.114 um
 =====  =======================================================
 
 The package's supply bumps are taken as a 40 um grid for each rail, VDD at
 (10 + 40i, 10 + 40j) um and VSS at (30 + 40i, 30 + 40j) um inside the die.
-Each 16 um pad covers two M9 straps of its net, so the top's power sources
-are points on those straps under each pad, 970 for VDD and 900 for VSS.
+Each 16 um pad covers five M9 straps of its net, so the top's power sources
+are points on those straps under each pad, 2,745 for VDD and 2,520 for VSS.
 
 Clock tree
 ~~~~~~~~~~
@@ -777,9 +777,11 @@ macros have no characterized power) and 289,248 of the 324,742 synthesized
 cells, and all of that current flows through the top's M8 and M9 straps and via
 stacks to the links' M6 pins. Each link's full-rate power from its own
 sign-off run is therefore entered as the power of ``c2c_link`` at the top and
-drawn at its M6 pins, and the top's check fails when that figure is missing.
-The top's IR run comes with the first full pass, and until it has run this
-stays open.
+drawn at its M6 pins. Sign-off takes that figure from the partition's run
+under build/, and its levels check fails a whole run without it. Sign-off's
+solver puts each link's current on the M7 column nearest the link's centre,
+so the project's own check (``make ir-top``) spreads it over the link's pins
+and stands in for sign-off's figure (runs/ir.rst).
 
 Sizes and margins
 -----------------
