@@ -32,22 +32,22 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 20    c2c_gateway  grt, run B (port slices, regions)   -109.7 grt  -112,202   -0.5      924                 
 21    c2c_gateway  grt, run C (spans, clock trunks)    -66.1 grt   -53,221    +4.1      146                 
 22    c2c_gateway  grt, run D (hold keeps setup)       -44.4 grt   -39,850    +0.1      148                 
-23    c2c_gateway  grt, run E (ready last, taken back) -63.3 grt   -59,778    +0.3      70                  
+23    c2c_gateway  grt, run E (ready last, reverted)   -63.3 grt   -59,778    +0.3      70                  
 24    c2c_gateway  routed, run F (= D)                 -41.3       -31,092    -12.2     148       notch    
 25    c2c_gateway  routed repair, 801ea6f              -36.4       -26,446    +3.5      148       notch    15,690 um2
-26    c2c_gateway  sign-off on run 25                  -42.7       -32,970    met                notch    
+26    c2c_gateway  sign-off on run 25                  -42.7       -32,970    met                 notch    
 27    c2c_link     whole sign-off, c27151a (PASS)      +14.9       0          +2.8      0         0        13,614 um2
 28    c2c_link     whole sign-off again, c27151a       +14.9       0          +2.8      0         0        13,614 um2
 29    c2c_gateway  trial: rows cut, wide M8 and M9     -36.4       -12,680    -0.9      92        notch    
 30    c2c_gateway  routed, b682f8b                     -45.7       -31,176    +9.6      82        notch    15,513 um2
 31    c2c_gateway  whole sign-off on run 30            -32.2       -10,700    -2.4                0        15,167 um2
+32    c2c_gateway  trial, not kept: tree, hold 16 ps   -36.6       -12,890    -5.3                         
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
-From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29
-and 31 are sign-off's own figures, the others the flow's. Runs 28 to 31 are
-of 2026-12-24. "notch" marks the 10,922
-router markers between the CHI pins and the notch, which sign-off's routing
-check does not count (run 31).
+From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
+31 and 32 are sign-off's own figures, the others the flow's. Runs 28 to 32
+are of 2026-12-24. "notch" marks the 10,922 router markers between the CHI
+pins and the notch, which sign-off's routing check does not count (run 31).
 
 Records: `HDR_DEPTH and the first synthesis <depth.rst>`_,
 `Partition placement <link_placement.rst>`_,

@@ -78,14 +78,14 @@ a whole route takes about a minute here.
 
 Static IR drop at sign-off, against 1.0%:
 
-===============================================  ========  ========
-grid                                             VDD       VSS
-===============================================  ========  ========
-M1 rails, M5 and M6 straps                       5.42%     5.22%
-M2 rails added, M5 over the macros 4x denser     2.31%     1.22%
-macro clock buffers apart                        1.31%     1.20%
+===============================================  =======================
+grid                                             VDD and VSS
+===============================================  =======================
+M1 rails, M5 and M6 straps                       5.42% and 5.22%
+M2 rails added, M5 over the macros 4x denser     2.31% and 1.22%
+macro clock buffers apart                        1.31% and 1.20%
 buffers one or two strap pitches off row ends    see the sign-off record
-===============================================  ========  ========
+===============================================  =======================
 
 Every worst point was a macro clock buffer at a row's end beside the macro
 halo, which is fed through the rails alone from the next M5 strap. The rest

@@ -121,6 +121,22 @@ register 7.2 ps later. Both misses are small enough for an ECO on the
 routed database (hold buffers on the 20 D pins, a larger cell for
 ``load_slew13161``), which is the next step.
 
+A second trial, not kept, tested two fixes on that layout with
+``signoff run --only electrical,slack``:
+
+- The tree's buffers and inverters set don't-touch right after it is built,
+  so that timing repair cannot shrink them. ``load_slew13161`` stayed a
+  BUFx8, and the electrical check passed in both modes.
+- The routed repair aimed 16 ps high on hold. It added about 19,000 nets of
+  hold buffers in its first round and still left hold at FF at -5.3 ps on
+  60 endpoints (the receive ready of link 3 into its slice), with setup at
+  -36.6 ps. A flow-wide hold margin is the wrong tool for a gap that only
+  the port budgets show.
+
+The don't-touch fix is ready for the next layout. It was not committed here,
+because the layout that had the whole sign-off run must stay the one that
+the flow builds.
+
 What stays
 ----------
 
