@@ -42,11 +42,13 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 30    c2c_gateway  routed, b682f8b                     -45.7       -31,176    +9.6      82        notch    15,513 um2
 31    c2c_gateway  whole sign-off on run 30            -32.2       -10,700    -2.4                0        15,167 um2
 32    c2c_gateway  trial, not kept: tree, hold 16 ps   -36.6       -12,890    -5.3                         
+33    c2c_gateway  constraint checks alone on run 30                                                          
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
-31 and 32 are sign-off's own figures, the others the flow's. Runs 28 to 32
-are of 2026-12-24. "notch" marks the 10,922 router markers between the CHI
+31 and 32 are sign-off's own figures, the others the flow's. Runs 28 to 33
+are of 2026-12-24. Run 33 passed sign-off's clocks, sdc, constrained and
+exceptions checks, which had timed out in run 31. "notch" marks the 10,922 router markers between the CHI
 pins and the notch, which sign-off's routing check does not count (run 31).
 
 Records: `HDR_DEPTH and the first synthesis <depth.rst>`_,

@@ -119,7 +119,22 @@ The four checks that failed did not run to an end: they share one
 constraint audit of the func mode at SS, which walks every port, and it had
 finished 2,449 of the 12,822 ports' second pass when the 60 minute time-out
 ended it, while the DRC windows held the other cores. The configuration now
-sets ``patience = 6``. A run of these four checks alone (``--only clocks,sdc,constrained,exceptions``, own ``--out``) was started after the whole run and had not ended at this commit.
+sets ``patience = 6``. A run of these four checks alone on the same layout
+(``signoff run signoff/c2c_gateway.toml --only
+clocks,sdc,constrained,exceptions`` with its own ``--out``, 05:45 to 07:27)
+then passed all four:
+
+::
+
+    PASS  clocks       16 of 16 items passed, 6083 s
+    PASS  exceptions   3 of 3 items passed, 6083 s
+    PASS  constrained  19 of 19 items passed, 6084 s
+            note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_ring_n
+    PASS  sdc          21 of 21 items passed, 6092 s
+    figures: timed_endpoints=88556 exceptions=17 excepted_endpoints=3832 max_delays_ns=10.69
+
+The audit took 95 minutes with the other cores mostly free, so a whole run
+at the top needs the new patience.
 
 Main figures: setup -32.2 ps (func SS), hold -2.4 ps (FF, both modes),
 power 1,352.5 mW with each link at 205.6 mW, cell area 15,167 um2 outside
