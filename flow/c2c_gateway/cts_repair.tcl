@@ -25,19 +25,11 @@ set weak_cells [get_lib_cells {*/INVx1_ASAP7_75t_L */INVx2_ASAP7_75t_L */BUFx2_A
 set_dont_use $weak_cells
 source $::env(GATEWAY_ROOT)/tools/hooks/top_scan_enable_tree.tcl
 unset_dont_use $weak_cells
-detailed_placement
-estimate_parasitics -placement
 
-# SETUP AND HOLD
-# The CHI inputs of links 3 to 5 reach their slices over a few microns, so
-# about 3,100 of them need hold buffers beside those of the shift paths.
-# Hold repair may add buffers up to 60% of the cells, three times its
-# default cap: with the routed partition's views, 40% ran out.
-repair_timing_helper -max_buffer_percent 60
-detailed_placement
-estimate_parasitics -placement
-
-# The enable's tree is followed from the port through buffers and inverters.
+# The tree is then kept as built. Timing repair sees no path through it and
+# shrank one of its BUFx8 to a BUFx2 that drove 26 pins, three of them over
+# the slew limit at SS in sign-off (layout of commit b682f8b). The tree is
+# followed from the port through buffers and inverters.
 set block [ord::get_db_block]
 set pending [list [[$block findBTerm scan_en] getNet]]
 set nets 0
@@ -52,6 +44,7 @@ while {[llength $pending]} {
         incr loads
         set master [[$iterm getInst] getMaster]
         if {[regexp {^(BUF|INV)} [$master getName]]} {
+            [$iterm getInst] setDoNotTouch 1
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
@@ -62,3 +55,14 @@ while {[llength $pending]} {
     set widest [expr {max($widest, $loads)}]
 }
 utl::info FLW 971 "scan_en tree: $nets nets, fanout at most $widest."
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP AND HOLD
+# The CHI inputs of links 3 to 5 reach their slices over a few microns, so
+# about 3,100 of them need hold buffers beside those of the shift paths.
+# Hold repair may add buffers up to 60% of the cells, three times its
+# default cap: with the routed partition's views, 40% ran out.
+repair_timing_helper -max_buffer_percent 60
+detailed_placement
+estimate_parasitics -placement

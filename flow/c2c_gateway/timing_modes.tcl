@@ -3,12 +3,16 @@
 # at the slow and the fast corner, so that every repair sees both. The scan
 # mode adds the hold checks of the shift paths under scan_en high, including
 # those from the scan ports, which the functional mode cuts. The port budgets
-# count from the mean clock arrival of the standing tree.
+# count from the mean clock arrival of the standing tree; the clock and the
+# reference register that each mode's SDC chose for clk_core are kept for the
+# routed repair.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(GATEWAY_FUNC_SDC)
 set_propagated_clock [all_clocks]
+set ::port_reference(func) $::core_outside
 read_sdc -mode scan $::env(GATEWAY_SCAN_SDC)
 set_propagated_clock [all_clocks]
+set ::port_reference(scan) $::core_outside
 
 set corner_libraries {slow {} fast {}}
 foreach library [get_libs *] {
