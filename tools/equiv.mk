@@ -6,6 +6,12 @@ EQUIV_NETLIST_SCRIPT := $(EQUIV_ROOT)/flow/common/write_netlist.tcl
 EQUIV_WALL_S ?= 300
 EQUIV_SCAN_OUTPUT ?= scan_out
 
+# The top's clock tree copies clock gates, which the compared copy of its
+# netlist merges again (see the netlist script). Every ICG of the kit has the
+# same function, and every BUF and HB cell passes its input A unchanged.
+EQUIV_CLOCK_GATES ?= ICGx*
+EQUIV_BUFFERS ?= BUFx* HB*
+
 # NETLISTS
 # The last netlist of each level: the routed database by default, or any
 # database or structural netlist given here.
@@ -13,7 +19,7 @@ EQUIV_LINK_SOURCE ?= $(LINK_BUILD)/final.odb
 EQUIV_TOP_SOURCE ?= $(GATEWAY_BUILD)/final.odb
 
 # CHECK
-# $(call equiv_check,NAME,TOP,SOURCE,LEFS,LIBRARIES,RTL,REFERENCE_OPTIONS,STAGES)
+# $(call equiv_check,NAME,TOP,SOURCE,LEFS,LIBRARIES,RTL,REFERENCE_OPTIONS,STAGES,CLOCK_GATES)
 # The checker refuses paths through a symbolic link (build/ is one) and
 # inputs in its own folder, so it runs in the real folder with its inputs in
 # in/. Only exit 0 passes, because a real fault can also end without answer.
@@ -28,6 +34,7 @@ define equiv_check
 	start=$$(date +%s); \
 	NETLIST_SOURCE=$$(readlink -e $(3)) NETLIST_LEFS='$(4)' NETLIST_TOP=$(2) \
 	NETLIST_VERILOG=$$work/netlist.v NETLIST_FUNCTIONAL=$$work/in/netlist.v NETLIST_REMOVE_PORTS='$(EQUIV_SCAN_OUTPUT)*' \
+	$(if $(9),NETLIST_CLOCK_GATES='$(9)' NETLIST_BUFFERS='$(EQUIV_BUFFERS)') \
 	    $(OPENROAD_EXE) -threads $(TOOL_THREADS) -no_splash -exit $(EQUIV_NETLIST_SCRIPT) > $$work/netlist.log 2>&1 \
 	    || { tail $$work/netlist.log; exit 1; }; \
 	libraries=""; liberty=""; \
@@ -62,4 +69,4 @@ equiv-link:
 	$(call equiv_check,c2c_link,c2c_link,$(EQUIV_LINK_SOURCE),$(LINK_LEFS),$(call link_corner_libs,SS),$(LINK_RTL),$(addprefix -G ,$(LINK_PARAMETERS)),$(LINK_BUILD)/synth_stages)
 
 equiv-top:
-	$(call equiv_check,c2c_gateway,c2c_gateway,$(EQUIV_TOP_SOURCE),$(GATEWAY_KIT)/lef/asap7_tech_1x_201209.lef $(GATEWAY_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(LINK_ABSTRACT_DIR)/c2c_link.lef,$(filter-out $(LINK_ABSTRACT_DIR)/%,$(GATEWAY_SYNTH_LIBS)),$(GATEWAY_SOURCES) $(EQUIV_ROOT)/rtl/c2c_link.v,--blackbox c2c_link,$(GATEWAY_BUILD)/synth/stages)
+	$(call equiv_check,c2c_gateway,c2c_gateway,$(EQUIV_TOP_SOURCE),$(GATEWAY_KIT)/lef/asap7_tech_1x_201209.lef $(GATEWAY_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(LINK_ABSTRACT_DIR)/c2c_link.lef,$(filter-out $(LINK_ABSTRACT_DIR)/%,$(GATEWAY_SYNTH_LIBS)),$(GATEWAY_SOURCES) $(EQUIV_ROOT)/rtl/c2c_link.v,--blackbox c2c_link,$(GATEWAY_BUILD)/synth/stages,$(EQUIV_CLOCK_GATES))
