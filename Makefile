@@ -104,16 +104,9 @@ signoff-link:
 signoff-top: signoff-link
 	$(SIGNOFF) run signoff/c2c_gateway.toml
 
-# The routed top is not proved within the checker's budget yet (listed in
-# signoff/pending), so CI proves the top's placed netlist, which comes before
-# the tree and the hold buffers.
-.PHONY: equiv-top-placed
-equiv-top-placed:
-	$(MAKE) --no-print-directory equiv-top EQUIV_TOP_SOURCE=$(BUILD)/c2c_gateway/orfs/results/asap7/c2c_gateway/base/3_place.odb
-
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= kit bench-link bench-top xcheck coverage-link coverage-top mutants-link mutants-top \
     route-link slack-link clock-link check-link equiv-link abstract-link \
-    route-top slack-top check-top ir-top equiv-top-placed scan-shift flat-timing check-withdrawn
+    route-top slack-top check-top ir-top equiv-top scan-shift flat-timing check-withdrawn
 ci:
 	scripts/ci.sh $(CI_STEPS)
