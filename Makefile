@@ -11,7 +11,7 @@ include tools/equiv.mk
 include flow/common/scan_shift.mk
 
 # PROJECT CHECKS AND CI
-.PHONY: slack-link slack-top
+.PHONY: slack-link slack-top legal-top
 .PHONY: all ci bench bench-link bench-top mutants-link mutants-top early early-link early-top \
         check check-link check-top check-withdrawn signoff signoff-link signoff-top model
 
@@ -70,6 +70,13 @@ check-link:
 check-top:
 	$(call check_floorplan,c2c_gateway,$(CELL_LEFS) $(BUILD)/c2c_link/abstract/c2c_link.lef)
 
+# Placement legality of the routed top, by the router's own placement check.
+# It stands in for sign-off's placement check, which stops on the top's rows:
+# the band of rows under the links is cut, and the rows then leave a gap in y.
+legal-top: route-top
+	CHECK_DB=$(BUILD)/c2c_gateway/orfs/results/asap7/c2c_gateway/base/6_final.odb \
+	    $(OPENROAD_EXE) -threads $(TOOL_THREADS) -no_splash -exit $(ROOT)/scripts/check_legal.tcl
+
 slack-link: report-link
 	scripts/check_slack.sh c2c_link build/c2c_link/routed_slack.txt
 
@@ -107,6 +114,6 @@ signoff-top: signoff-link
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= kit bench-link bench-top xcheck coverage-link coverage-top mutants-link mutants-top \
     route-link slack-link clock-link check-link equiv-link abstract-link \
-    route-top slack-top check-top ir-top equiv-top scan-shift flat-timing check-withdrawn
+    route-top slack-top check-top legal-top ir-top equiv-top scan-shift flat-timing check-withdrawn
 ci:
 	scripts/ci.sh $(CI_STEPS)
