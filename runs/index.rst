@@ -57,4 +57,4 @@ Records: `HDR_DEPTH and the first synthesis <depth.rst>`_,
 `Coverage <coverage.rst>`_, `Partition clock tree and routing <link_route.rst>`_,
 `V1 corner spacing <drc.rst>`_, `Static IR drop <ir.rst>`_,
 `Top clock tree and routing <top_route.rst>`_, `Top setup closure <top_closure.rst>`_,
-`Sign-off runs <signoff.rst>`_.
+`Equivalence of the routed top <equiv.rst>`_, `Sign-off runs <signoff.rst>`_.

@@ -137,6 +137,58 @@ The don't-touch fix is ready for the next layout. It was not committed here,
 because the layout that had the whole sign-off run must stay the one that
 the flow builds.
 
+Kept tree and a hold margin on the port inputs
+----------------------------------------------
+
+Commit ``624c1b7`` takes both fixes into the flow in a form that acts only
+where sign-off found the misses:
+
+- The ``scan_en`` tree is set don't-touch as soon as it is built, before
+  the timing repair after the tree, as in the second trial.
+- The routed repair sees the CHI and container inputs 10 ps early in both
+  modes, through their minimum input delay, and the budget is restored
+  before the constraints are written. Register-to-register paths keep the
+  common 10 ps.
+
+Sign-off (``signoff run --only electrical,slack`` on that layout, 8 threads)
+then passed the electrical check and met hold at every corner. The worst
+hold path is ``chi2_tx_rsp_flit[42]`` into ``u_slice2_tx_rsp.skid_data[42]``
+at FF, which already has a hold buffer:
+
+::
+
+    func FF  hold   +0.4 ps   chi2_tx_rsp_flit[42] -> u_slice2_tx_rsp.skid_data[42]
+    func SS  setup -35.5 ps   chi0_rx_dat_ready -> u_slice0_rx_dat.main_data_n[43]
+             743 of 37871 endpoints miss, by 11.62 ns in all
+
+=======================================  ==========  =========  ==========  ===========
+layout                                   setup ps    setup      hold FF ps  slew pins
+                                         (sign-off)  endpoints  (sign-off)  over, SS
+=======================================  ==========  =========  ==========  ===========
+``b682f8b``                              -32.2       845        -2.4        3
+``624c1b7``: tree kept, ports 10 ps      -35.5       743        +0.4        0
+=======================================  ==========  =========  ==========  ===========
+
+The port margin gave far less than it asked for (+0.4 ps where about
++7 ps was expected). Timed at FF alone on the flow's own extraction, the
+worst path reads +4.7 ps, so with the margin it stood at -5.3 ps against the
+repair's aim of +10 ps: the repair reported hold checks that it could not
+mend within its margin, and its fourth round was undone. The flow's route report reads func SS
+setup -47.7 ps (TNS -28.5 ns) and hold +20.6 ps at SS and +5.4 ps at FF,
+the latter on shift paths. Flat timing of this layout (``make
+flat-timing``) reads func SS setup -42.4 ps and FF hold +1.8 ps, inside the
+partition. Global routing overflowed by 577 tracks (82 on ``b682f8b``),
+none of them in the window at the notch's corner, and detailed routing left
+only the 10,922 markers between the CHI pins and the notch.
+
+All 743 setup misses are ready inputs of ports 0 to 2 into their receive
+slices (323 on ``chi0_rx_dat_ready``, 276 on ``chi1_rx_dat_ready``, 83 on
+``chi2_rx_dat_ready``, 57 on the other channels), and four are the 32-bit
+event counters of ``u_top_regs`` (up to -28.2 ps), whose launch register
+is clocked 84 ps after the capture register once the derate is applied. On
+the worst ready path the capture register is clocked 79 ps before the
+mean-arrival register that the budget counts from.
+
 What stays
 ----------
 
