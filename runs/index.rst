@@ -43,11 +43,15 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 31    c2c_gateway  whole sign-off on run 30            -32.2       -10,700    -2.4                0        15,167 um2
 32    c2c_gateway  trial, not kept: tree, hold 16 ps   -36.6       -12,890    -5.3                         
 33    c2c_gateway  constraint checks alone on run 30                                                          
+34    c2c_gateway  routed, 624c1b7 (tree kept, ports)  -47.7       -28,479    +5.4      577       notch    15,772 um2
+35    c2c_gateway  sign-off slack, electrical, run 34  -35.5       -11,620    +0.4                               
+36    c2c_gateway  whole sign-off on run 34 (OPEN)     -35.5       -11,620    +0.4                0        15,427 um2
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
-31 and 32 are sign-off's own figures, the others the flow's. Runs 28 to 33
-are of 2026-12-24. Run 33 passed sign-off's clocks, sdc, constrained and
+31, 32, 35 and 36 are sign-off's own figures, the others the flow's. Runs 28
+to 36 are of 2026-12-24. Run 34's overflow is its global route's, which
+detailed routing cleared. Run 33 passed sign-off's clocks, sdc, constrained and
 exceptions checks, which had timed out in run 31. "notch" marks the 10,922 router markers between the CHI
 pins and the notch, which sign-off's routing check does not count (run 31).
 

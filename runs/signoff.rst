@@ -62,8 +62,76 @@ static IR drop 0.92% (6.45 mV), utilization
 75.8%, 76,366 placed cells. The power figure rose from 201 mW because the
 testbench now drives new data on idle flit lines.
 
-Top, whole run
---------------
+Top, whole run on 624c1b7
+-------------------------
+
+``signoff run signoff/c2c_gateway.toml --record -j 12`` on the routed top
+of commit ``624c1b7``, run from commit ``b23fcde`` (2026-12-24, 10:01 to
+11:48, pinned to 12 cores). Excerpt, with the notes and the pending text of
+each open item cut:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    6 of 6 items passed, 55 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  bench        16 of 16 items passed, 103 s
+    PASS  equiv        6 of 6 items passed, 148 s
+    PASS  crossings    8 of 8 items passed, 153 s
+    PASS  coverage     3 of 3 items passed, 160 s
+    OPEN  placement    3 of 4 items passed, 163 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log
+    PASS  rtl          6 of 6 items passed, 163 s
+    PASS  gatesim      24 of 24 items passed, 520 s
+    PASS  parasitics   3 of 3 items passed, 644 s
+    PASS  electrical   13 of 13 items passed, 647 s
+    OPEN  slack        35 of 36 items passed, 651 s
+            fail setup/func/SS: -0.035523 ns (at least 0), chi0_rx_dat_ready to u_slice0_rx_dat.main_data_n[43]$_DFFE_PP_/D; 743 of 37871 endpoints miss, by 11.62 ns in all
+    PASS  corners      11 of 11 items passed, 651 s
+    PASS  power        4 of 4 items passed, 652 s
+    PASS  grid         7 of 7 items passed, 749 s
+    PASS  macros       7 of 7 items passed, 765 s
+    PASS  mutants      2 of 2 items passed, 1012 s
+    OPEN  ir           0 of 2 items passed, 1830 s
+            fail drop/VDD: 7.7011 % (at most 2), 53.9 mV at u_link1 (273.195, 73.041)
+            fail drop/VSS: 7.6176 % (at most 2), 53.3 mV at u_link5 (1001.26, 72.657)
+    PASS  drc          3 of 3 items passed, 4608 s
+    PASS  routing      6 of 6 items passed, 5973 s
+    PASS  clocks       16 of 16 items passed, 6146 s
+    PASS  exceptions   3 of 3 items passed, 6146 s
+    PASS  constrained  19 of 19 items passed, 6148 s
+    PASS  sdc          21 of 21 items passed, 6162 s
+    PASS  lvs          7 of 7 items passed, 6414 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN c2c_gateway (not signed off): 26 passed; open: placement, ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+This is the top's first whole run that ends OPEN rather than FAIL. Every
+miss stands in signoff/pending: setup at SS (-35.5 ps, 743 endpoints, all
+but four of them on the receive ready of ports 0 to 2), the static IR drop
+and the placement check, the last two as 'tool:' rows. Hold is met at every
+corner in both modes (+0.4 ps at FF), the slew limit holds on every pin,
+and the four constraint checks finished inside the run with ``patience =
+6`` (their shared audit took about 100 minutes beside the DRC windows).
+
+The placement check stopped on the same vector range check as before
+(1250 against 763). Its cause is the top's rows: the band under the links
+has none, so the rows leave a gap in y. The same check on a scratch copy
+with empty rows put into the gap returned without a violation, and the
+router's own placement check of the routed database passes (``make
+legal-top``, which fails on a copy with one cell moved onto another).
+
+Main figures: setup -35.5 ps (func SS), hold +0.4 ps (FF), power
+1,354.1 mW with each link at 205.6 mW, cell area 15,427 um2 outside the
+links, wire length 2.10 m, static IR drop 7.70% on VDD and 7.62% on VSS
+by sign-off's model. DRC ran on 770 of the die's 3,850 windows, as
+sign-off draws them. The flow's route report on this layout reads setup
+-47.7 ps and hold +5.4 ps at FF, and flat timing (``make flat-timing`` on
+the same build) reads func SS setup -42.4 ps and FF hold +1.8 ps.
+
+Top, whole run on b682f8b
+-------------------------
 
 ``signoff run signoff/c2c_gateway.toml --record -j 12`` on the routed top
 of commit ``b682f8b`` (2026-12-24, 04:13 to 05:44). Excerpt, with the
