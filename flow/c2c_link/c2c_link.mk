@@ -188,10 +188,25 @@ link_abstract = ABSTRACT_DB=$(LINK_ABSTRACT_SOURCE) ABSTRACT_SPEF=$(LINK_ABSTRAC
 
 LINK_ABSTRACT := $(LINK_BUILD)/abstract
 
+# The supply straps on M6 are written as segments one top M7 pitch long. The
+# static IR analysis loads a block at the middle of each supply pin shape,
+# and with whole straps it put each link's 0.29 A on the one M7 column over
+# its centre. Segments spread the load as the partition's own grid does, and
+# the metal stays the same.
+#
+# A strap that crosses a cut loses its via there, so each net is cut midway
+# in the widest gap between its M7 straps over the six placements. The top's
+# M7 straps stand at 2.0 um (VSS) and 7.4 um (VDD) plus multiples of 10.8 um,
+# and the links at 5.184 um plus multiples of 182.016 um, which leaves every
+# cut 1.44 um from the nearest strap of its net.
+LINK_PIN_SEGMENT ?= 10.8
+LINK_PIN_CUTS ?= VDD=0.776 VSS=6.176
+
 .PHONY: abstract-link
 abstract-link: route-link
 	@mkdir -p $(LINK_ABSTRACT)
 	@$(call link_abstract,lef,$(LINK_ABSTRACT)/c2c_link.lef,)
+	@python3 $(LINK_ROOT)/scripts/power/pin_segments.py $(LINK_ABSTRACT)/c2c_link.lef --length $(LINK_PIN_SEGMENT) --cuts $(LINK_PIN_CUTS)
 	@$(call link_abstract,slow,$(LINK_ABSTRACT)/c2c_link_slow.lib,$(call link_corner_libs,SS))
 	@$(call link_abstract,typ,$(LINK_ABSTRACT)/c2c_link_typ.lib,$(call link_corner_libs,TT))
 	@$(call link_abstract,fast,$(LINK_ABSTRACT)/c2c_link_fast.lib,$(call link_corner_libs,FF))
