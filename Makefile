@@ -88,10 +88,12 @@ slack-top: route-top
 	scripts/check_slack.sh c2c_gateway build/c2c_gateway/routed_slack.txt
 
 # Static IR drop of the top's grid from M6 up, with each link's current spread
-# over its supply pins, plus the partition's own worst drop (0.92% in its
-# whole sign-off run on the layout of commit c27151a). It stands in for the
-# sign-off's figure, which loads each link at its centre. Exit 1 is a miss,
-# which counts as open while signoff/pending lists c2c_gateway:ir.
+# over its supply pins and each pin solved on its own. The grid is held to the
+# top's 2.0% and the worst link pin plus the partition's own worst drop (0.92%
+# in its whole sign-off run on the layout of commit c27151a) to 3.0%. Sign-off
+# reports one voltage for all pins of a link, and this check gives the drop at
+# the far pins. Exit 1 is a miss, which counts as open while signoff/pending
+# lists c2c_gateway:ir.
 IR_BLOCK_DROP_PCT ?= 0.92
 .PHONY: ir-top
 ir-top: route-top

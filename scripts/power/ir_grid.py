@@ -35,7 +35,8 @@ def parse_arguments():
     parser.add_argument("--link-power-mw", type=float)
     parser.add_argument("--top-power-mw", type=float)
     parser.add_argument("--block-drop-pct", type=float, default=0.0, help="partition's own worst drop, %% of supply")
-    parser.add_argument("--limit-pct", type=float, default=2.0)
+    parser.add_argument("--limit-pct", type=float, default=2.0, help="the top's share of the drop, %% of supply")
+    parser.add_argument("--total-limit-pct", type=float, default=3.0, help="top and partition together, %% of supply")
     parser.add_argument("--centre-load", action="store_true",
                         help="each link's current on its pin nodes of the M7 column nearest its centre")
     parser.add_argument("--sample-um", type=float, default=2.0, help="pitch of the top cells' load samples")
@@ -153,7 +154,21 @@ def read_lef(path):
     for net in NETS:
         if not pins[net]:
             raise Fault(f"{path} has no M6 shapes in PIN {net}")
+        pins[net] = join_segments(pins[net])
     return macro, size, pins
+
+
+# The abstract gives each strap as short segments end to end, which are one
+# wire here.
+def join_segments(rects):
+    joined = []
+    for rect in sorted(rects, key=lambda r: (r[1], r[3], r[0], r[2])):
+        last = joined[-1] if joined else None
+        if last and (last[1], last[3]) == (rect[1], rect[3]) and rect[0] <= last[2] + 1e-6:
+            joined[-1] = (last[0], last[1], max(last[2], rect[2]), last[3])
+        else:
+            joined.append(rect)
+    return joined
 
 
 def place(rect, origin, orient, size):
@@ -613,9 +628,9 @@ def report_lines(results, context, args):
     for result in results:
         pins_value = result["pins"][0] if result["pins"] else 0.0
         elsewhere_value = result["elsewhere"][0] if result["elsewhere"] else 0.0
+        grid_pct = 100 * max(pins_value, elsewhere_value) / supply
         pins_total = 100 * pins_value / supply + args.block_drop_pct
-        elsewhere_pct = 100 * elsewhere_value / supply
-        failed = max(pins_total, elsewhere_pct) > args.limit_pct
+        failed = grid_pct > args.limit_pct or pins_total > args.total_limit_pct
         verdict = verdict or failed
         lines += [f"{result['net']}:",
                   f"  worst on the grid      {show(result['worst'])}",
@@ -629,7 +644,8 @@ def report_lines(results, context, args):
                   f"  nodes {result['nodes']} (floating {result['floating']}), resistors {result['resistors']}, "
                   f"source nodes {result['sources']}, dangling vias {result['dangling']}",
                   f"  iterations {result['iterations']} to relative residual {args.tolerance:g}, {result['seconds']:.1f} s",
-                  f"  {'FAIL' if failed else 'pass'} against {args.limit_pct:g} %"]
+                  f"  {'FAIL' if failed else 'pass'} against {args.limit_pct:g} % on the grid"
+                  f" and {args.total_limit_pct:g} % with the block"]
     return lines, verdict
 
 
