@@ -15,7 +15,7 @@ include flow/common/scan_shift.mk
 .PHONY: all ci bench bench-link bench-top mutants-link mutants-top early early-link early-top \
         check check-link check-top check-withdrawn signoff signoff-link signoff-top model
 
-all: route-top
+all: route-top abstract-top
 
 include flow/common/coverage.mk
 include flow/common/flat_timing.mk
@@ -116,6 +116,6 @@ signoff-top: signoff-link
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= kit bench-link bench-top xcheck coverage-link coverage-top mutants-link mutants-top \
     route-link slack-link clock-link check-link equiv-link abstract-link \
-    route-top slack-top check-top legal-top ir-top equiv-top scan-shift flat-timing check-withdrawn
+    route-top abstract-top slack-top check-top legal-top ir-top equiv-top scan-shift flat-timing check-withdrawn
 ci:
 	scripts/ci.sh $(CI_STEPS)

@@ -163,26 +163,40 @@ withdrawn 128x64 macro, and every view is built against that copy. Each
 timing view is written in a session of its own with one corner loaded, from
 the constraints without the driving cell on the clock port.
 
-==========================  ======================================  ==========================
+==========================  ======================================  ==============================
 target                      view                                    file
-==========================  ======================================  ==========================
+==========================  ======================================  ==============================
 ``make kit``                platform copy                           ``build/kit/asap7``
-``make synth-link``         partition netlist                       ``build/c2c_link/synth.v``
-``make place-link``         placed partition                        ``build/c2c_link/placed.odb``,
-                                                                    ``placed.def``
+``make route-link``         routed partition                        ``build/c2c_link/final.gds``,
+                                                                    ``final.def``, ``final.v``,
+                                                                    ``final.spef``
 ``make abstract-link``      partition LEF and Liberty               ``build/c2c_link/abstract/``,
                                                                     ``c2c_link.lef``,
-                                                                    ``c2c_link_ss.lib``,
-                                                                    ``c2c_link_tt.lib``,
-                                                                    ``c2c_link_ff.lib``
-``make synth-top``          top netlist                             ``build/c2c_gateway/synth.v``
-``make place-top``          placed top                              ``build/c2c_gateway/placed.odb``,
-                                                                    ``placed.def``
-``make signoff``            both levels rebuilt and signed off      ``build/signoff/``
-==========================  ======================================  ==========================
+                                                                    ``c2c_link_slow.lib``,
+                                                                    ``c2c_link_typ.lib``,
+                                                                    ``c2c_link_fast.lib``
+``make route-top``          routed top                              ``build/c2c_gateway/final.gds``,
+                                                                    ``final.def``, ``final.v``,
+                                                                    ``final.spef``
+``make abstract-top``       top LEF and Liberty                     ``build/c2c_gateway/abstract/``,
+                                                                    ``c2c_gateway.lef``,
+                                                                    ``c2c_gateway_slow.lib``,
+                                                                    ``c2c_gateway_typ.lib``,
+                                                                    ``c2c_gateway_fast.lib``
+``make signoff``            both levels signed off                  ``build/signoff/``
+==========================  ======================================  ==============================
 
 The constraints for each mode are ``constraints/c2c_link_func.sdc``,
 ``constraints/c2c_link_scan.sdc``, ``constraints/c2c_gateway_func.sdc`` and
-``constraints/c2c_gateway_scan.sdc``. The flows stop after placement so
-far, so the routed GDS, the final netlist, the SPEF and the top's own views
-are not built yet.
+``constraints/c2c_gateway_scan.sdc``.
+
+The partition's LEF gives each M6 supply strap as segments of about
+10.8 um, cut between the top's M7 straps of the same net. The metal is that
+of whole straps. A static IR tool that loads a block at the middle of each
+supply pin shape then spreads each link's current over its area.
+
+The top's LEF has obstructions on every layer over the L outline and none
+over the notch, which stays free for the mesh tile. The timing model
+leaves out path exceptions given with -through or -to, such as the false
+paths to the scan outputs, so the top's Liberty views may be tighter than
+the block.

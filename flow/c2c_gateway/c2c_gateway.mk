@@ -193,3 +193,27 @@ $(GATEWAY_BUILD)/final.gds: $(GATEWAY_RESULTS)/6_final.gds
 
 $(GATEWAY_BUILD)/route_report.txt: $(GATEWAY_RESULTS)/6_final.odb $(GATEWAY_FLOW)/stage_report.tcl
 	$(call gateway_report,$<,route)
+
+# ABSTRACT-TOP
+# The top's LEF and one Liberty view a corner for the chip, each from a
+# session of its own with only that corner loaded, from the functional
+# constraints without driving cells. The LEF's obstructions cover the die's
+# bounding box, notch included, so they are trimmed to the L outline, which
+# leaves the notch free for the mesh tile.
+GATEWAY_ABSTRACT := $(GATEWAY_BUILD)/abstract
+gateway_corner_libs = $(sort $(filter-out %FAKE.lib,$(wildcard $(GATEWAY_KIT)/lib/NLDM/asap7sc7p5t_*_LVT_$(1)_nldm_*.lib*))) \
+    $(LINK_ABSTRACT_DIR)/c2c_link_$(2).lib
+gateway_abstract = ABSTRACT_DB=$(GATEWAY_BUILD)/final.odb ABSTRACT_SPEF=$(GATEWAY_BUILD)/final.spef ABSTRACT_VIEW=$(1) \
+    ABSTRACT_OUT=$(2) ABSTRACT_LIBS='$(3)' ABSTRACT_SDC=$(GATEWAY_SDC) SDC_IDEAL_DRIVERS=1 PLATFORM_DIR=$(GATEWAY_KIT) \
+    taskset -c $(GATEWAY_CPUS) $(OPENROAD_EXE) -threads $(TOOL_THREADS) -no_splash -exit $(GATEWAY_ROOT)/$(GATEWAY_FLOW)/abstract.tcl \
+    > $(2).log 2>&1 || { tail $(2).log; exit 1; }
+
+.PHONY: abstract-top
+abstract-top: route-top
+	@mkdir -p $(GATEWAY_ABSTRACT)
+	@$(call gateway_abstract,lef,$(GATEWAY_ABSTRACT)/c2c_gateway.lef,)
+	@python3 $(GATEWAY_ROOT)/scripts/lef_outline.py $(GATEWAY_ABSTRACT)/c2c_gateway.lef $(GATEWAY_BUILD)/final.def
+	@$(call gateway_abstract,slow,$(GATEWAY_ABSTRACT)/c2c_gateway_slow.lib,$(call gateway_corner_libs,SS,slow))
+	@$(call gateway_abstract,typ,$(GATEWAY_ABSTRACT)/c2c_gateway_typ.lib,$(call gateway_corner_libs,TT,typ))
+	@$(call gateway_abstract,fast,$(GATEWAY_ABSTRACT)/c2c_gateway_fast.lib,$(call gateway_corner_libs,FF,fast))
+	@ls -l $(GATEWAY_ABSTRACT)
