@@ -135,9 +135,10 @@ worked on paper only and ran nothing.
      - Each link's full-rate power from its own sign-off enters the top as
        the power of ``c2c_link``. Sign-off reads it from the partition's run
        under build/, and a whole run fails its levels check without it, but
-       a run of the ir check alone then takes the links at 0 W. Sign-off
-       draws it at the link's centre column, so ``make ir-top`` spreads it
-       over the M6 pins. The drop is still over 2.0% (runs/ir.rst).
+       a run of the ir check alone then takes the links at 0 W. The
+       partition's abstract gives its M6 supply straps as short segments,
+       so that sign-off draws the current over the whole link, and ``make
+       ir-top`` gives the drop at each pin (runs/ir.rst).
      - ``signoff run signoff/c2c_gateway.toml`` (ir), from the first full
        pass
    * - R14

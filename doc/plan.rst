@@ -779,9 +779,13 @@ stacks to the links' M6 pins. Each link's full-rate power from its own
 sign-off run is therefore entered as the power of ``c2c_link`` at the top and
 drawn at its M6 pins. Sign-off takes that figure from the partition's run
 under build/, and its levels check fails a whole run without it. Sign-off's
-solver puts each link's current on the M7 column nearest the link's centre,
-so the project's own check (``make ir-top``) spreads it over the link's pins
-and stands in for sign-off's figure (runs/ir.rst).
+solver loads a block at the middle of each supply pin shape, so the
+partition's abstract gives its M6 supply straps as 10.8 um segments, cut
+clear of the top's M7 straps, and each link's current enters the top's grid
+at 400 points a rail. The solver reports one voltage for all pins of a link,
+so the project's own check (``make ir-top``) solves each pin on its own and
+holds the worst to 2.0%, and with the partition's own drop to 3.0%
+(runs/ir.rst).
 
 Sizes and margins
 -----------------

@@ -210,3 +210,53 @@ Not checked
   check: the first is left to sign-off's figure for the top's cells, and the
   second is the partition's own run, added as a number.
 * Current density was not judged.
+
+Segmented supply pins
+---------------------
+
+Sign-off's solver puts a hardened block's current on the middle of each of
+its supply pin shapes. The partition's abstract gave each rail as 25 whole
+M6 straps, so every link drew its 0.29 A at the M7 column over its centre,
+and sign-off read 7.7%. The partition's own grid feeds its M6 straps over
+their whole length, so the abstract now gives each strap as segments of
+about 10.8 um, one top M7 pitch (commit ``7815f3d``). The metal is the same.
+
+The first try cut every strap into 16 equal segments. The top's grid then
+lost 250 of its V6 vias over links 2 and 5, where an M7 strap of the same
+net crossed a cut, and pdngen placed no via across it. The cuts now lie
+midway in the widest gap between the M7 straps of each net over the six
+placements, 1.44 um from the nearest, and the top's grid has its 11,169
+full V6 vias again. The routed top's DEF is then the same as that of commit
+``624c1b7``, and so are its timing and its equivalence with the RTL.
+
+We replayed sign-off's analysis (the same solver, layer resistances, sources
+and instance powers) on the routed top before the whole run, and the whole
+run on commit ``96ad42b`` then gave the last row:
+
+==========================================  ============  ============
+abstract                                    VDD           VSS
+==========================================  ============  ============
+whole straps, replay                        7.73%         not run
+whole straps, sign-off on ``624c1b7``       7.70%         7.62%
+16 equal segments a strap, replay           0.89%         0.69%
+cuts between M7 straps, sign-off            0.94%         0.60%
+==========================================  ============  ============
+
+The solver still reports one voltage for each link, taken over all its pins
+together, so its figure is not the drop at a link's far pins. The project's
+check (``make ir-top``) solves every pin on its own. It used to add the
+partition's own 0.92% to the grid's drop and hold the sum to the top's
+2.0%, which counted the partition's share twice. It now holds the grid's
+worst node to 2.0% and the worst link pin plus the partition's drop to the
+3.0% of the specification (commit ``98262f5``):
+
+=====  ===========  ===========  =========================
+rail   grid worst   with block   worst place
+=====  ===========  ===========  =========================
+VDD    1.90%        2.82%        u_link5, east end
+VSS    1.27%        2.19%        u_link2, bottom edge
+=====  ===========  ===========  =========================
+
+Both rails pass, but VDD has only 0.1% in hand at link 5's east end, where
+the last VDD bump column stands 37 um inside the link's edge.
+

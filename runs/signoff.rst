@@ -62,6 +62,41 @@ static IR drop 0.92% (6.45 mV), utilization
 75.8%, 76,366 placed cells. The power figure rose from 201 mW because the
 testbench now drives new data on idle flit lines.
 
+Top, whole run on 96ad42b
+-------------------------
+
+``signoff run signoff/c2c_gateway.toml --record -j 12`` on the routed top
+of commit ``96ad42b`` (2026-12-24, 16:06 to 18:22, pinned to 12 cores). The
+partition's abstract now gives its M6 supply straps as segments, and the
+routed top's DEF is the same as that of commit ``624c1b7``. Excerpt, with
+the notes and the pending text of each open item cut:
+
+::
+
+    OPEN  placement    3 of 4 items passed, 193 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log
+    PASS  electrical   13 of 13 items passed, 767 s
+    OPEN  slack        35 of 36 items passed, 774 s
+            fail setup/func/SS: -0.035523 ns (at least 0), chi0_rx_dat_ready to u_slice0_rx_dat.main_data_n[43]$_DFFE_PP_/D; 743 of 37871 endpoints miss, by 11.62 ns in all
+    PASS  power        4 of 4 items passed, 1398 s
+    PASS  ir           2 of 2 items passed, 2568 s
+    PASS  routing      6 of 6 items passed, 4279 s
+    PASS  drc          3 of 3 items passed, 4980 s
+    PASS  clocks       16 of 16 items passed, 7028 s
+    PASS  constrained  19 of 19 items passed, 7030 s
+    PASS  sdc          21 of 21 items passed, 7041 s
+    PASS  lvs          7 of 7 items passed, 7342 s
+    SIGNOFF OPEN c2c_gateway (not signed off): 27 passed; open: placement, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The static IR check passes: 0.94% (6.55 mV) on VDD and 0.60% (4.22 mV) on
+VSS, against 7.70% and 7.62% on the same layout with whole straps
+(record Static IR drop). Setup at SS is unchanged at -35.5 ps on 743
+endpoints, and the placement check stopped again on the vector range check
+(1250 against 763), so both stay in signoff/pending. Every other figure
+equals that of the run on ``624c1b7``: hold +0.4 ps at FF, power
+1,354.1 mW, cell area 15,427 um2, wire length 2.10 m, and DRC ran on 770
+of 3,850 windows.
+
 Top, whole run on 624c1b7
 -------------------------
 
