@@ -48,13 +48,15 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 36    c2c_gateway  whole sign-off on run 34 (OPEN)     -35.5       -11,620    +0.4                0        15,427 um2
 37    c2c_gateway  routed, 96ad42b (segmented pins)    -47.7       -28,479    +5.4      577       notch    15,772 um2
 38    c2c_gateway  whole sign-off on run 37 (OPEN)     -35.5       -11,620    +0.4                0        15,427 um2
+39    c2c_gateway  sign-off placement alone, run 37                                                          
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
 31, 32, 35, 36 and 38 are sign-off's own figures, the others the flow's. Runs 28
-to 38 are of 2026-12-24. Run 37 rebuilt the top from its floorplan on the
+to 39 are of 2026-12-24. Run 37 rebuilt the top from its floorplan on the
 partition's segmented abstract and gave the same DEF as run 34; run 38 passed
-the static IR check (0.94% on VDD). Run 34's overflow is its global route's, which
+the static IR check (0.94% on VDD), and run 39 stopped on the placement
+check's range check again. Run 34's overflow is its global route's, which
 detailed routing cleared. Run 33 passed sign-off's clocks, sdc, constrained and
 exceptions checks, which had timed out in run 31. "notch" marks the 10,922 router markers between the CHI
 pins and the notch, which sign-off's routing check does not count (run 31).

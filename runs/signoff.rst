@@ -62,6 +62,32 @@ static IR drop 0.92% (6.45 mV), utilization
 75.8%, 76,366 placed cells. The power figure rose from 201 mW because the
 testbench now drives new data on idle flit lines.
 
+Top, placement check again
+--------------------------
+
+The placement check was run again alone on the routed top of commit
+``96ad42b`` with the same sign-off version (1.6d), to see whether its
+'tool:' row still holds: ``signoff run signoff/c2c_gateway.toml --only
+placement --out`` a folder of its own (2026-12-24, 64 s, pinned to four
+cores). It stopped on the same range check:
+
+::
+
+    OPEN  placement    3 of 4 items passed, 62 s
+            pass placed: 0 instances are not placed
+            pass inside: 0 cells lie outside the die
+            error legal: check_placement gave no verdict; see .../placement/legal.log
+            pass taps: 12.42 um (at most 30), from FILLER_0_10386 at (560.844, 0.54) to a tap; 0 cells are too far
+
+and legal.log ends on:
+
+::
+
+    RESULT 1 vector::_M_range_check: __n (which is 1250) >= this->size() (which is 763)
+
+The row stays in signoff/pending, and the project's legality check of the
+routed database (``make legal-top``) stands in.
+
 Top, whole run on 96ad42b
 -------------------------
 
