@@ -49,14 +49,23 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 37    c2c_gateway  routed, 96ad42b (segmented pins)    -47.7       -28,479    +5.4      577       notch    15,772 um2
 38    c2c_gateway  whole sign-off on run 37 (OPEN)     -35.5       -11,620    +0.4                0        15,427 um2
 39    c2c_gateway  sign-off placement alone, run 37                                                          
+40    c2c_gateway  trial A: tree, useful skew          -97.0
+41    c2c_gateway  trial B: routed, clock repair       -47.6       -28,544    +2.5
+42    c2c_gateway  trial C: ready last, GRT            -78.9       -35,905    +0.8      88
+43    c2c_gateway  trial D: RX ready last, GRT         -63.8       -3,338     -1.2      190
+44    c2c_gateway  trial D: routed                     -56.0       -6,860     +10.0     190       notch
+45    c2c_gateway  sign-off slack, electrical, run 44  -71.6       -29,760    +8.0
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
 31, 32, 35, 36 and 38 are sign-off's own figures, the others the flow's. Runs 28
-to 39 are of 2026-12-24. Run 37 rebuilt the top from its floorplan on the
+to 45 are of 2026-12-24. Run 37 rebuilt the top from its floorplan on the
 partition's segmented abstract and gave the same DEF as run 34; run 38 passed
 the static IR check (0.94% on VDD), and run 39 stopped on the placement
-check's range check again. Run 34's overflow is its global route's, which
+check's range check again. Runs 40 to 45 are trials
+on the way to closing top setup, none kept (record Top setup closure,
+section Useful skew and the ready selecting last); run 45 is sign-off's.
+Run 34's overflow is its global route's, which
 detailed routing cleared. Run 33 passed sign-off's clocks, sdc, constrained and
 exceptions checks, which had timed out in run 31. "notch" marks the 10,922 router markers between the CHI
 pins and the notch, which sign-off's routing check does not count (run 31).

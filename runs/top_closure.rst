@@ -189,11 +189,99 @@ is clocked 84 ps after the capture register once the derate is applied. On
 the worst ready path the capture register is clocked 79 ps before the
 mean-arrival register that the budget counts from.
 
+Useful skew and the ready selecting last
+----------------------------------------
+
+These runs of 2026-12-24 start from the layout of commit ``624c1b7`` (the
+DEF that the whole sign-off run on ``96ad42b`` read) and are all trials; none
+was kept.
+
+Where the ready leg's time goes. The router's own table of failing paths on
+that routed database (its extraction, func SS) splits the worst path,
+``chi0_rx_dat_ready`` into ``u_slice0_rx_dat.main_data_n[43]``, as follows:
+
+==================================  ========
+share                               ps
+==================================  ========
+port budget (CHI, from the mean)    345.0
+clock, capture against reference    90.5
+uncertainty                         21.0
+library setup                       22.0
+logic, 5 gates                      111.9
+buffers, 5                          108.1
+wire (152 um, 320 ends)             34.8
+other                               4.4
+slack                               -47.7
+==================================  ========
+
+Room for useful skew. A timing session of its own (openroad, sign-off's
+SS and FF extractions of the whole run on ``96ad42b``, the func constraints,
+derates set to 1 for the clock arrivals) read the mean clock arrival at
+603.2 ps at SS and 371.3 ps at FF, and the clock arrival, setup and hold
+slack of each register of the receive and port slices of links 0 to 3.
+The 739 register ends that miss setup already sit up to 16 ps after the
+mean at SS. Delaying each one's clock by its miss over 0.95 would close it
+and leaves its output leg and its hold at FF in hand (the worst end,
+``main_data_n[43]``, has 113.9 ps on its output and over 100 ps of hold),
+but sign-off's clocks check holds registers on port paths within 5% of the
+period (34.5 ps) of the mean at every corner. For 314 of the 739 ends that
+window leaves less room than the miss needs at SS: 18.8 ps against 37.0 ps
+at ``main_data_n[311]``. At FF the window leaves room for all. Useful skew
+can therefore take part of the miss but not all of it.
+
+=====  ==============================================  ==============  ============  ========
+trial  change                                          setup ps        TNS ns        hold FF
+                                                       (SS, func)                    ps
+=====  ==============================================  ==============  ============  ========
+A      tree built with 35 ps of useful skew within     -97.0 after     4,263 ends    
+       50 ps of skew                                   the tree        miss
+B      routed repair as before, then the router's      -47.6           -28.5         +2.5
+       clock-tree repair with 35 ps of useful skew,
+       then three rounds for any gain
+C      ready selects last in every slice, the select   -78.9 (GRT)     -35.9         +0.8
+       kept whole by synthesis
+D      as C, in the 24 receive slices only             -63.8 (GRT)     -3.3          -1.2
+D      routed, the flow's report                       -56.0           -6.9          +10.0
+D      routed, sign-off slack and electrical           -71.6           -29.8         +8.0
+=====  ==============================================  ==============  ============  ========
+
+For comparison the kept layout reads -74.1 ps (TNS -63.6 ns) at global route
+by the same report, -47.7 ps routed and -35.5 ps (743 ends, 11.6 ns) in
+sign-off.
+
+- A's tree came out with 73.5 ps of skew, and global routing ended with
+  congestion, so the run was stopped there.
+- B's clock-tree repair changed 154 clock cells and gained nothing, and all
+  three later rounds were undone for too little gain.
+- C and D put the output entry's load under a select of its own:
+  ``out_ready ? next : (main_valid ? held : next)``, with the last select a
+  module that synthesis keeps whole, so that the ready reaches one gate of
+  each bit (55,995 cells against 45,454). The ready leg's logic fell from
+  111.9 ps in 5 gates to 33 to 49 ps in one. In C, the transmit slices'
+  flit inputs then passed three levels before the select and missed by up
+  to 78.9 ps, so D kept the old form there.
+- D passed the testbench (742.4 Gb/s, latencies 5 and 6 cycles), coverage
+  (99.5% of lines, 97.5% of branches), the mutants and the equivalence check
+  of the routed netlist, and sign-off's electrical check, and port 0's ready
+  no longer missed. But sign-off read setup -71.6 ps on 3,621 of 37,861
+  ends (29.8 ns in all): the container input ``c2c5_rx_data[403]`` into
+  link 5 (-71.6 ps, behind a delay cell as its port buffer and two hold
+  buffers), the ready of port 5 into its receive slice (-41.3 ps on 320
+  ends, where hold repair put two buffers ahead of the select, since that
+  slice sits by its port and its leg needs hold delay at FF), the flit
+  inputs of port 2 (-45.4 ps) and still the ready of port 1 (-22.6 ps on
+  159 ends). D was taken back.
+
 What stays
 ----------
 
 The receive ready of every link and the receive flit outputs of links 0 to
 2 are the last setup misses. Their port legs lose 60 to 90 ps to the derate
-alone, and a ready fans out to 320 multiplexers. Closing them needs a
-shorter top clock, so that the derate costs less, or a receive slice whose
-payload is gated by a clock gate that the tree places beside its registers.
+alone, and a ready fans out to 320 multiplexers. Useful skew is bounded by
+the port window, the tree builder's and the router's own skew gave nothing,
+and a ready that selects last cut its logic but moved the misses to other
+legs (trials A to D above). Closing them needs a shorter top clock, so that
+the derate costs less, the select of trial D on the long legs of ports 0 to
+2 alone together with a fanout tree of its ready built by hand, or a receive
+slice whose payload is gated by a clock gate that the tree places beside its
+registers.
