@@ -55,14 +55,15 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 43    c2c_gateway  trial D: RX ready last, GRT         -63.8       -3,338     -1.2      190
 44    c2c_gateway  trial D: routed                     -56.0       -6,860     +10.0     190       notch
 45    c2c_gateway  sign-off slack, electrical, run 44  -71.6       -29,760    +8.0
+46    c2c_gateway  trial E: ports 0 to 2, GRT stopped                                   16,020
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
 31, 32, 35, 36 and 38 are sign-off's own figures, the others the flow's. Runs 28
-to 45 are of 2026-12-24. Run 37 rebuilt the top from its floorplan on the
+to 46 are of 2026-12-24. Run 37 rebuilt the top from its floorplan on the
 partition's segmented abstract and gave the same DEF as run 34; run 38 passed
 the static IR check (0.94% on VDD), and run 39 stopped on the placement
-check's range check again. Runs 40 to 45 are trials
+check's range check again. Runs 40 to 46 are trials
 on the way to closing top setup, none kept (record Top setup closure,
 section Useful skew and the ready selecting last); run 45 is sign-off's.
 Run 34's overflow is its global route's, which

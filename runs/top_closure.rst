@@ -243,6 +243,8 @@ C      ready selects last in every slice, the select   -78.9 (GRT)     -35.9    
 D      as C, in the 24 receive slices only             -63.8 (GRT)     -3.3          -1.2
 D      routed, the flow's report                       -56.0           -6.9          +10.0
 D      routed, sign-off slack and electrical           -71.6           -29.8         +8.0
+E      as D, on ports 0 to 2 only, the select given    none: global
+       both polarities of the ready                    route stopped
 =====  ==============================================  ==============  ============  ========
 
 For comparison the kept layout reads -74.1 ps (TNS -63.6 ns) at global route
@@ -271,6 +273,19 @@ sign-off.
   slice sits by its port and its leg needs hold delay at FF), the flit
   inputs of port 2 (-45.4 ps) and still the ready of port 1 (-22.6 ps on
   159 ends). D was taken back.
+- In D the select took one polarity of the ready and built the other behind
+  an inverter, so the ready passed two inverters and four buffers before the
+  last gate (245 ps to the D pin on port 1). E gives the select both
+  polarities from outside the kept module, so that each gets a tree of its
+  own, and keeps the old form on ports 3 to 5, whose legs are short and
+  need hold delay. Synthesis gave 44,490 cells (45,454 before), and the
+  testbench passed. But the global route overflowed by 16,020 tracks in the
+  band along the bottom edge that holds the container ports' buffers, where
+  hold repair after the tree had put 4,989 buffers against 2,535 in the kept
+  layout, and the flow stopped there. The tree is built anew for each
+  netlist, and the container inputs' hold into the links follows the links'
+  clock pins against the mean arrival, so a change far from the ports moved
+  their hold. E was not taken further.
 
 What stays
 ----------
@@ -280,7 +295,7 @@ The receive ready of every link and the receive flit outputs of links 0 to
 alone, and a ready fans out to 320 multiplexers. Useful skew is bounded by
 the port window, the tree builder's and the router's own skew gave nothing,
 and a ready that selects last cut its logic but moved the misses to other
-legs (trials A to D above). Closing them needs a shorter top clock, so that
+legs (trials A to E above). Closing them needs a shorter top clock, so that
 the derate costs less, the select of trial D on the long legs of ports 0 to
 2 alone together with a fanout tree of its ready built by hand, or a receive
 slice whose payload is gated by a clock gate that the tree places beside its
