@@ -26,6 +26,11 @@ GATEWAY_SDC := $(GATEWAY_ROOT)/constraints/c2c_gateway_func.sdc
 GATEWAY_SYNTH_LIBS = $(sort $(filter-out %FAKE.lib,$(wildcard $(GATEWAY_KIT)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*))) \
     $(LINK_ABSTRACT_DIR)/c2c_link_slow.lib
 
+# The routed top holds LVT and SLVT cells, so checks of its netlist read
+# both.
+GATEWAY_CELL_LIBS = $(foreach vt,LVT SLVT,$(sort $(filter-out %FAKE.lib,$(wildcard $(GATEWAY_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))))
+GATEWAY_CELL_LEFS = $(GATEWAY_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(GATEWAY_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
 # STAGE INPUTS
 # Each stamp holds checksums of a stage's inputs and is rewritten only when
 # they change, so make restarts from the first stage whose inputs changed.
@@ -47,7 +52,8 @@ GATEWAY_GRT_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_SCAN_SDC) $(GATEWAY_FLOW
     $(GATEWAY_FLOW)/timing_modes.tcl $(GATEWAY_FLOW)/notch_congestion.tcl $(GATEWAY_ROOT)/tools/hooks/top_noise_cures_off.tcl \
     $(GATEWAY_ROOT)/tools/hooks/top_repair_reach.tcl
 GATEWAY_ROUTE_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/route_gate.tcl $(GATEWAY_ROOT)/tools/hooks/top_detail_route.tcl \
-    $(GATEWAY_FLOW)/route_repair.tcl $(GATEWAY_ROOT)/tools/hooks/top_routed_repair.tcl
+    $(GATEWAY_FLOW)/route_repair.tcl $(GATEWAY_FLOW)/route_skew.tcl $(GATEWAY_ROOT)/tools/hooks/top_routed_repair.tcl \
+    $(GATEWAY_ROOT)/tools/hooks/top_routed_finish.tcl
 GATEWAY_FINAL_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_ROOT)/build/c2c_link/final.gds
 
 .PHONY: gateway-force
@@ -201,7 +207,7 @@ $(GATEWAY_BUILD)/route_report.txt: $(GATEWAY_RESULTS)/6_final.odb $(GATEWAY_FLOW
 # bounding box, notch included, so they are trimmed to the L outline, which
 # leaves the notch free for the mesh tile.
 GATEWAY_ABSTRACT := $(GATEWAY_BUILD)/abstract
-gateway_corner_libs = $(sort $(filter-out %FAKE.lib,$(wildcard $(GATEWAY_KIT)/lib/NLDM/asap7sc7p5t_*_LVT_$(1)_nldm_*.lib*))) \
+gateway_corner_libs = $(foreach vt,LVT SLVT,$(sort $(filter-out %FAKE.lib,$(wildcard $(GATEWAY_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))) \
     $(LINK_ABSTRACT_DIR)/c2c_link_$(2).lib
 gateway_abstract = ABSTRACT_DB=$(GATEWAY_BUILD)/final.odb ABSTRACT_SPEF=$(GATEWAY_BUILD)/final.spef ABSTRACT_VIEW=$(1) \
     ABSTRACT_OUT=$(2) ABSTRACT_LIBS='$(3)' ABSTRACT_SDC=$(GATEWAY_SDC) SDC_IDEAL_DRIVERS=1 PLATFORM_DIR=$(GATEWAY_KIT) \

@@ -15,8 +15,10 @@ export SYNTH_NETLIST_FILES = $(GATEWAY_ROOT)/build/c2c_gateway/synth.v
 export SDC_FILE = $(GATEWAY_ROOT)/constraints/c2c_gateway_func.sdc
 
 # LIBRARIES
-# The partition is a hardened block with a view at each corner.
-export ASAP7_USE_VT = LVT
+# The partition is a hardened block with a view at each corner. LVT comes
+# first, so it gives the flops and the clock tree. Every repair may use
+# SLVT, whose cells have the LVT cells' footprints and pins.
+export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(LINK_ABSTRACT_DIR)/c2c_link.lef
 export ADDITIONAL_LIBS = $(LINK_ABSTRACT_DIR)/c2c_link_slow.lib

@@ -21,7 +21,7 @@ source $::env(GATEWAY_ROOT)/tools/hooks/top_noise_cures_off.tcl
 # INVx1 and INVx2 cells driving up to 155 um of routed wire, and 94 of its
 # pins came out over the 320 ps slew limit at SS in sign-off (up to
 # 377.7 ps). The smallest buffers and inverters are kept out of it.
-set weak_cells [get_lib_cells {*/INVx1_ASAP7_75t_L */INVx2_ASAP7_75t_L */BUFx2_ASAP7_75t_L}]
+set weak_cells [get_lib_cells {*/INVx1_ASAP7_75t_* */INVx2_ASAP7_75t_* */BUFx2_ASAP7_75t_*}]
 set_dont_use $weak_cells
 source $::env(GATEWAY_ROOT)/tools/hooks/top_scan_enable_tree.tcl
 unset_dont_use $weak_cells

@@ -1,5 +1,6 @@
 read_lef $::env(GATEWAY_KIT)/lef/asap7_tech_1x_201209.lef
 read_lef $::env(GATEWAY_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $::env(GATEWAY_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $::env(LINK_LEF)
 read_def $::env(GATEWAY_DEF)
 

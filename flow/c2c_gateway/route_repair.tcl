@@ -23,6 +23,47 @@ foreach mode {func scan} {
 
 source $::env(GATEWAY_ROOT)/tools/hooks/top_routed_repair.tcl
 
+# SLVT CAPTURE FLOPS
+# Every repair may use SLVT, but none sizes a register, and the last setup
+# misses of the layout of this flow without this step were CHI ready inputs
+# into LVT flops of the receive slices (-14.6 ps on the flow's extraction,
+# -8.2 ps in sign-off).
+# The SLVT twin of an SDFH flop has the same footprint and pins, about 4 ps
+# less setup time and 10 ps less clock-to-output at SS. Each flop whose D
+# pin misses setup at SS gets its twin, on the routed repair's extraction,
+# and the second routed repair mends the hold that this takes.
+set block [ord::get_db_block]
+set swapped 0
+set_mode func
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max 0 -scene slow] {
+    set cells [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    if {[llength $cells] != 1} continue
+    set inst [$block findInst [get_full_name $cells]]
+    if {$inst eq "NULL"} continue
+    if {![regexp {^(SDFH[^_]*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} continue
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL"} {
+        utl::error FLW 997 "No SLVT twin of ${base}_ASAP7_75t_L."
+    }
+    $inst swapMaster $twin
+    incr swapped
+}
+utl::info FLW 999 "$swapped capture flops that missed setup at SS now SLVT."
+set_mode scan
+
+source $::env(GATEWAY_FLOW_DIR)/route_skew.tcl
+
+source $::env(GATEWAY_ROOT)/tools/hooks/top_routed_finish.tcl
+
+set slvt_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        incr slvt_count
+    }
+}
+utl::info FLW 998 "$slvt_count SLVT cells after the routed repair."
+
 foreach mode {func scan} {
     set_mode $mode
     set_input_delay {*}$::port_reference($mode) -min 0 $port_inputs

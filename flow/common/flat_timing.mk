@@ -10,7 +10,7 @@ FLAT_SIGNOFF_TOP ?= $(FLAT_ROOT)/build/signoff/c2c_gateway/report.json
 FLAT_SIGNOFF_LINK ?= $(FLAT_ROOT)/build/signoff/c2c_link/report.json
 
 # LIBRARIES
-# The partition's flows use LVT and SLVT, the top's LVT alone. The SRAM
+# Both levels' flows use LVT and SLVT. The SRAM
 # macro has a typical view only, which serves every corner.
 FLAT_VT ?= LVT SLVT
 FLAT_TYPICAL_CELLS ?= fakeregfile_64x64
