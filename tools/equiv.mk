@@ -69,4 +69,4 @@ equiv-link:
 	$(call equiv_check,c2c_link,c2c_link,$(EQUIV_LINK_SOURCE),$(LINK_LEFS),$(call link_corner_libs,SS),$(LINK_RTL),$(addprefix -G ,$(LINK_PARAMETERS)),$(LINK_BUILD)/synth_stages)
 
 equiv-top:
-	$(call equiv_check,c2c_gateway,c2c_gateway,$(EQUIV_TOP_SOURCE),$(GATEWAY_KIT)/lef/asap7_tech_1x_201209.lef $(GATEWAY_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(LINK_ABSTRACT_DIR)/c2c_link.lef,$(filter-out $(LINK_ABSTRACT_DIR)/%,$(GATEWAY_SYNTH_LIBS)),$(GATEWAY_SOURCES) $(EQUIV_ROOT)/rtl/c2c_link.v,--blackbox c2c_link,$(GATEWAY_BUILD)/synth/stages,$(EQUIV_CLOCK_GATES))
+	$(call equiv_check,c2c_gateway,c2c_gateway,$(EQUIV_TOP_SOURCE),$(GATEWAY_KIT)/lef/asap7_tech_1x_201209.lef $(GATEWAY_CELL_LEFS) $(LINK_ABSTRACT_DIR)/c2c_link.lef,$(GATEWAY_CELL_LIBS),$(GATEWAY_SOURCES) $(EQUIV_ROOT)/rtl/c2c_link.v,--blackbox c2c_link,$(GATEWAY_BUILD)/synth/stages,$(EQUIV_CLOCK_GATES))
