@@ -56,6 +56,19 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 44    c2c_gateway  trial D: routed                     -56.0       -6,860     +10.0     190       notch
 45    c2c_gateway  sign-off slack, electrical, run 44  -71.6       -29,760    +8.0
 46    c2c_gateway  trial E: ports 0 to 2, GRT stopped                                   16,020
+47    c2c_gateway  probe: SLVT twins alone, run 34     -6.8        -117       +5.4
+48    c2c_gateway  S1: SLVT barred but routed          -17.6       -5,847     +10.2     150       notch
+49    c2c_gateway  sign-off slack, electrical, S1      -13.4       -2,872     +4.8
+50    c2c_gateway  S2: SLVT in every repair            -14.6       -984       +10.1     119       notch
+51    c2c_gateway  sign-off slack, electrical, S2      -8.2        -103       +8.2
+52    c2c_gateway  S3: S2, SLVT flops, 2nd repair      -12.4       -359       +9.9      119       notch
+53    c2c_gateway  sign-off slack, electrical, S3      -5.9        -36        +8.2
+54    c2c_gateway  S3 with more rounds (same)          -12.4       -359       +9.9      119       notch
+55    c2c_gateway  X2: S3, skew buffers, 2 ps          -12.3       -89        +9.9      119       notch
+56    c2c_gateway  sign-off slack, electrical, X2      -6.8        -30        +6.2
+57    c2c_gateway  X3 = e8594a0: skew, no guard        -5.6        -21        +9.9      119       notch
+58    c2c_gateway  sign-off slack, electrical, X3      -3.6        -3.6       +6.1
+59    c2c_gateway  whole sign-off on run 57 (FAIL)     -3.6        -3.6       +6.1                0        16,362 um2
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,

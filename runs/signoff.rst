@@ -88,6 +88,64 @@ and legal.log ends on:
 The row stays in signoff/pending, and the project's legality check of the
 routed database (``make legal-top``) stands in.
 
+Top, whole run on dddf1b1
+-------------------------
+
+``signoff run signoff/c2c_gateway.toml -j 8`` from commit ``dddf1b1`` on
+the routed top of commit ``e8594a0`` (2026-12-25, 02:52 to 05:00, pinned to
+8 cores). The flow of ``dddf1b1`` differs from that of ``e8594a0`` only in
+comments, and a build from a clean clone of ``dddf1b1`` gave the same DEF
+and netlist byte for byte. This run was made without ``--record``.
+Excerpt, with the notes and the pending text of each open item cut:
+
+::
+
+    OPEN  placement    3 of 4 items passed, 225 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log
+    PASS  power        4 of 4 items passed, 899 s
+    PASS  electrical   13 of 13 items passed, 1184 s
+    OPEN  slack        35 of 36 items passed, 1189 s
+            fail setup/func/SS: -0.003565 ns (at least 0), chi0_rx_req_ready to u_slice0_rx_req.main_data_n[31]$_DFFE_PP_/D; 1 of 37846 endpoints miss, by 0.003565 ns in all
+    PASS  ir           2 of 2 items passed, 2304 s
+    PASS  clocks       16 of 16 items passed, 7222 s
+    PASS  constrained  19 of 19 items passed, 7224 s
+    PASS  sdc          21 of 21 items passed, 7243 s
+    PASS  drc          3 of 3 items passed, 7442 s
+    PASS  lvs          7 of 7 items passed, 7466 s
+    PASS  routing      6 of 6 items passed, 7616 s
+    FAIL  record       16 of 19 items passed, 0 s
+            fail cell_area_um2: 16362, recorded as 15427 (within 309)
+            fail excepted_endpoints: 3820, recorded as 3832 (within 0.02)
+            fail setup_slack_ns: -0.003565, recorded as -0.035523 (within 0.0138)
+    SIGNOFF FAIL c2c_gateway (not signed off): 27 passed; failed: record; open: placement, slack; not applicable: frozen, antenna, rebuilt, faults
+
+Setup at SS misses by 3.6 ps on one endpoint (-35.5 ps on 743 in the run
+on ``96ad42b``), and the placement check stopped on the same vector range
+check (1225 against 763), so both stay in signoff/pending. The clocks check
+passed with the delay buffers of the useful skew step, DRC, LVS and routing
+are clean, and hold is met at every corner in both modes:
+
+=====  ======  ==============  ============
+mode   corner  setup ps        hold ps
+=====  ======  ==============  ============
+func   SS      -3.6            +18.2
+func   TT      +77.0           +13.6
+func   FF      +114.4          +6.1
+scan   SS      +4,051.9        +18.2
+scan   TT      +4,298.3        +13.6
+scan   FF      +4,400.7        +6.2
+=====  ======  ==============  ============
+
+Static IR drop: 0.87% (6.11 mV) on VDD and 0.63% (4.44 mV) on VSS. Power
+1,357.9 mW, cell area 16,362 um2 (15,427 before), wire length 2.12 m.
+
+The record check fails because the run was made without ``--record``:
+runs/signoff.csv still holds the top's figures of the run on ``96ad42b``,
+and cell area, the count of excepted endpoints and setup slack moved with
+the new layout. It stands in signoff/pending until the next whole run of
+the top, which writes them with ``--record``; this run's figures are the
+ones above.
+
 Top, whole run on 96ad42b
 -------------------------
 

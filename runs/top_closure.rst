@@ -287,8 +287,8 @@ sign-off.
   clock pins against the mean arrival, so a change far from the ports moved
   their hold. E was not taken further.
 
-What stays
-----------
+Where trial E left it
+---------------------
 
 The receive ready of every link and the receive flit outputs of links 0 to
 2 are the last setup misses. Their port legs lose 60 to 90 ps to the derate
@@ -300,3 +300,92 @@ the derate costs less, the select of trial D on the long legs of ports 0 to
 2 alone together with a fanout tree of its ready built by hand, or a receive
 slice whose payload is gated by a clock gate that the tree places beside its
 registers.
+
+SLVT and useful skew on the routed top
+--------------------------------------
+
+These runs of 2026-12-25 start again from the synthesis netlist of commit
+``624c1b7`` (unchanged since) and end in the flow of commit ``e8594a0``.
+
+Until then every cell of the top was LVT, though the specification allows
+up to 35% SLVT (the partition has 3.9%). A timing session of its own on the
+routed database of commit ``624c1b7`` (the router's session, its
+extraction, func SS) loaded the SLVT views beside the LVT ones and let
+setup repair exchange cells for their SLVT twins alone, which have the
+same footprint and pins, so that nothing moved and no wire changed: 1,069
+cells changed, and setup went from -47.7 ps (TNS -28.5 ns) to -6.8 ps
+(TNS -0.12 ns, 61 ends on ``chi0_rx_dat_ready``) with hold at FF unchanged
+(+5.4 ps). That made SLVT the next step, in four runs through detailed
+routing:
+
+===  ==================================================  ===========  =========  ==========  ===========
+run  change                                              flow, setup  TNS ps     sign-off    sign-off
+                                                         ps (routed)             setup ps    ends
+===  ==================================================  ===========  =========  ==========  ===========
+S1   SLVT loaded, barred except in the routed repair     -17.6        -5,847     -13.4       623
+S2   SLVT free in every repair                           -14.6        -984       -8.2        52
+S3   S2, SLVT twins of the flops that still miss, and a  -12.4        -359       -5.9        14
+     second routed repair (``e8594a0`` without skew)
+X2   S3 and a delay buffer ahead of the leaves of late   -12.3        -89        -6.8        6
+     registers, 2 ps beyond the flow's miss
+X3   as X2 with no guard beyond the flow's miss          -5.6         -21        -3.6        1
+     (``e8594a0``)
+===  ==================================================  ===========  =========  ==========  ===========
+
+The flow's figures are its routed repair's own (func SS), sign-off's are
+from ``signoff run --only slack,electrical`` on each layout (the electrical
+check passed on all five, and hold at FF was +4.8, +8.2, +8.2, +6.2 and
++6.1 ps).
+
+- S1 barred SLVT from every repair but the routed one, by the flow's list
+  of barred cells. Setup repair's exchanges of threshold voltage pass that
+  bar, so 80 SLVT cells came in by placement already; the routed repair
+  then made 1,000. The global route overflowed by 150 tracks against 577.
+- S2 let every repair use SLVT, as the partition does. Setup at the route
+  gate came to -34.2 ps against -73.4 ps in S1, and 14,988 cells
+  were SLVT after routing.
+- No repair sizes a register, and the misses of S2 ended at LVT flops. In
+  S3 each flop whose D pin misses setup at SS after the routed repair gets
+  its SLVT twin (242 flops: about 4 ps less setup time and 10 ps less
+  clock-to-output at SS), and a second routed repair mends the hold this
+  takes. A run of the same flow with that repair's extra rounds
+  (``-more_rounds``) gave the same layout to the picosecond.
+- The registers at the last misses, all in the receive slice of port 0,
+  were clocked between 4 ps before and 12 ps after the mean arrival, with
+  58 ps or more in hand on the paths that they launch and 20 ps or more of
+  hold at FF, read in sign-off's own extractions of S2 in a session of
+  openroad with the derates set to 1. A smaller leaf buffer at the same
+  place would clock them later, but BUFx8 was the smallest that kept the
+  clock slew at its loads under 55 ps at SS, for about 5 ps. X2 and X3
+  instead put a delay buffer (BUFx2, BUFx3, BUFx4 or BUFx4f, the least that
+  covers the leaf's miss) beside each such leaf, ahead of its input, and
+  take it out again unless every load stays within 28 ps of the mean at SS
+  and FF, keeps 15 ps on the paths it launches and 10 ps of hold at FF, and
+  sees at most 65 ps of clock slew at SS (flow/c2c_gateway/route_skew.tcl).
+  The router legalizes the new buffers and routes their nets and the
+  leaves' parent nets again. X2 left the worst leaf as it was: the one
+  buffer that covered its miss and guard would have taken 10.4 ps of hold
+  at FF where 8.7 ps was free. X3
+  drops the 2 ps guard, since sign-off read these ends 4 to 6 ps better
+  than the flow on S1 to S3, and buffered 15 of 26 leaves, each 14 to
+  15 ps later at SS and 7 to 9 ps at FF. The registers on port paths then
+  stood at most 20.5 ps from the mean by the flow's report.
+- The last miss in sign-off, ``chi0_rx_req_ready`` into
+  ``u_slice0_rx_req.main_data_n[31]`` (-3.6 ps), is not among the ends
+  that the flow reads as missing, so the skew step does not see it.
+
+The flow's route report read the CHI output ports of X2 and X3 at up to
+-43.4 ps, where the flow's repair and sign-off met them. Its session read
+the constraints before the parasitics, so the register that the port
+budgets count from was picked on an unextracted tree. Reading the
+parasitics before the constraints and again after them (for the loads that
+the constraints set), the report of X3 reads -3.5 ps, and that order is now
+the report's (commit ``e8594a0``).
+
+The whole sign-off run on this layout (record Sign-off runs) reads the same
+-3.6 ps on one endpoint, with hold +6.1 ps at FF and the clocks check
+passed. Flat timing of the same layout (``make flat-timing`` on a build of
+commit ``dddf1b1``) reads func SS setup -27.0 ps, all of it on CHI output
+ports (``chi2_tx_snp_ready``, ``chi0_rx_dat_flit``), which sign-off meets;
+why flat timing's port budgets read these legs lower was not established.
+Its FF hold reads +1.8 ps, inside the partition, as before.
