@@ -57,9 +57,9 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 45    c2c_gateway  sign-off slack, electrical, run 44  -71.6       -29,760    +8.0
 46    c2c_gateway  trial E: ports 0 to 2, GRT stopped                                   16,020
 47    c2c_gateway  probe: SLVT twins alone, run 34     -6.8        -117       +5.4
-48    c2c_gateway  S1: SLVT barred but routed          -17.6       -5,847     +10.2     150       notch
+48    c2c_gateway  S1: SLVT barred but routed          -17.5       -5,743     +10.1     150       notch
 49    c2c_gateway  sign-off slack, electrical, S1      -13.4       -2,872     +4.8
-50    c2c_gateway  S2: SLVT in every repair            -14.6       -984       +10.1     119       notch
+50    c2c_gateway  S2: SLVT in every repair            -14.6       -970       +9.9      119       notch
 51    c2c_gateway  sign-off slack, electrical, S2      -8.2        -103       +8.2
 52    c2c_gateway  S3: S2, SLVT flops, 2nd repair      -12.4       -359       +9.9      119       notch
 53    c2c_gateway  sign-off slack, electrical, S3      -5.9        -36        +8.2

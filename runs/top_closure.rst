@@ -315,15 +315,15 @@ setup repair exchange cells for their SLVT twins alone, which have the
 same footprint and pins, so that nothing moved and no wire changed: 1,069
 cells changed, and setup went from -47.7 ps (TNS -28.5 ns) to -6.8 ps
 (TNS -0.12 ns, 61 ends on ``chi0_rx_dat_ready``) with hold at FF unchanged
-(+5.4 ps). That made SLVT the next step, in four runs through detailed
+(+5.4 ps). That made SLVT the next step, in these runs through detailed
 routing:
 
 ===  ==================================================  ===========  =========  ==========  ===========
 run  change                                              flow, setup  TNS ps     sign-off    sign-off
                                                          ps (routed)             setup ps    ends
 ===  ==================================================  ===========  =========  ==========  ===========
-S1   SLVT loaded, barred except in the routed repair     -17.6        -5,847     -13.4       623
-S2   SLVT free in every repair                           -14.6        -984       -8.2        52
+S1   SLVT loaded, barred except in the routed repair     -17.5        -5,743     -13.4       623
+S2   SLVT free in every repair                           -14.6        -970       -8.2        52
 S3   S2, SLVT twins of the flops that still miss, and a  -12.4        -359       -5.9        14
      second routed repair (``e8594a0`` without skew)
 X2   S3 and a delay buffer ahead of the leaves of late   -12.3        -89        -6.8        6
@@ -340,7 +340,7 @@ check passed on all five, and hold at FF was +4.8, +8.2, +8.2, +6.2 and
 - S1 barred SLVT from every repair but the routed one, by the flow's list
   of barred cells. Setup repair's exchanges of threshold voltage pass that
   bar, so 80 SLVT cells came in by placement already; the routed repair
-  then made 1,000. The global route overflowed by 150 tracks against 577.
+  left 1,000 SLVT cells. The global route overflowed by 150 tracks against 577.
 - S2 let every repair use SLVT, as the partition does. Setup at the route
   gate came to -34.2 ps against -73.4 ps in S1, and 14,988 cells
   were SLVT after routing.
@@ -350,13 +350,14 @@ check passed on all five, and hold at FF was +4.8, +8.2, +8.2, +6.2 and
   clock-to-output at SS), and a second routed repair mends the hold this
   takes. A run of the same flow with that repair's extra rounds
   (``-more_rounds``) gave the same layout to the picosecond.
-- The registers at the last misses, all in the receive slice of port 0,
-  were clocked between 4 ps before and 12 ps after the mean arrival, with
+- The registers at the last misses of S2, 47 of 49 of them in the receive
+  data slice of port 0, were clocked between 4 ps before and 12 ps after the mean arrival, with
   58 ps or more in hand on the paths that they launch and 20 ps or more of
   hold at FF, read in sign-off's own extractions of S2 in a session of
   openroad with the derates set to 1. A smaller leaf buffer at the same
-  place would clock them later, but BUFx8 was the smallest that kept the
-  clock slew at its loads under 55 ps at SS, for about 5 ps. X2 and X3
+  place would clock them later, but on the S3 database BUFx8 was the
+  smallest that kept the clock slew at its loads under 55 ps at SS, for
+  about 5 ps. X2 and X3
   instead put a delay buffer (BUFx2, BUFx3, BUFx4 or BUFx4f, the least that
   covers the leaf's miss) beside each such leaf, ahead of its input, and
   take it out again unless every load stays within 28 ps of the mean at SS
@@ -364,20 +365,20 @@ check passed on all five, and hold at FF was +4.8, +8.2, +8.2, +6.2 and
   sees at most 65 ps of clock slew at SS (flow/c2c_gateway/route_skew.tcl).
   The router legalizes the new buffers and routes their nets and the
   leaves' parent nets again. X2 left the worst leaf as it was: the one
-  buffer that covered its miss and guard would have taken 10.4 ps of hold
-  at FF where 8.7 ps was free. X3
+  buffer that covered its miss and guard took 10.4 ps of hold at FF where
+  8.7 ps was free (read in a session of its own on the S3 database). X3
   drops the 2 ps guard, since sign-off read these ends 4 to 6 ps better
-  than the flow on S1 to S3, and buffered 15 of 26 leaves, each 14 to
-  15 ps later at SS and 7 to 9 ps at FF. The registers on port paths then
+  than the flow on S1 to S3, and buffered 15 of 26 leaves, each 14.0 to
+  15.4 ps later at SS and 7 to 9 ps at FF. The registers on port paths then
   stood at most 20.5 ps from the mean by the flow's report.
 - The last miss in sign-off, ``chi0_rx_req_ready`` into
   ``u_slice0_rx_req.main_data_n[31]`` (-3.6 ps), is not among the ends
   that the flow reads as missing, so the skew step does not see it.
 
 The flow's route report read the CHI output ports of X2 and X3 at up to
--43.4 ps, where the flow's repair and sign-off met them. Its session read
-the constraints before the parasitics, so the register that the port
-budgets count from was picked on an unextracted tree. Reading the
+-43.4 ps, where the flow's routed repair read nothing worse than -12.3 ps
+and sign-off met them. Its session read the constraints, which pick the
+register that the port budgets count from, before the parasitics. Reading the
 parasitics before the constraints and again after them (for the loads that
 the constraints set), the report of X3 reads -3.5 ps, and that order is now
 the report's (commit ``e8594a0``).
