@@ -95,7 +95,9 @@ Top, whole run on dddf1b1
 the routed top of commit ``e8594a0`` (2026-12-25, 02:52 to 05:00, pinned to
 8 cores). The flow of ``dddf1b1`` differs from that of ``e8594a0`` only in
 comments, and a build from a clean clone of ``dddf1b1`` gave the same DEF
-and netlist byte for byte. This run was made without ``--record``.
+and netlist byte for byte, as did the CI run of commit ``cd073ed`` (24
+steps passed, 45 minutes on 14 cores). This run was made without
+``--record``.
 Excerpt, with the notes and the pending text of each open item cut:
 
 ::
