@@ -52,7 +52,8 @@ GATEWAY_GRT_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_SCAN_SDC) $(GATEWAY_FLOW
     $(GATEWAY_FLOW)/timing_modes.tcl $(GATEWAY_FLOW)/notch_congestion.tcl $(GATEWAY_ROOT)/tools/hooks/top_noise_cures_off.tcl \
     $(GATEWAY_ROOT)/tools/hooks/top_repair_reach.tcl
 GATEWAY_ROUTE_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/route_gate.tcl $(GATEWAY_ROOT)/tools/hooks/top_detail_route.tcl \
-    $(GATEWAY_FLOW)/route_repair.tcl $(GATEWAY_FLOW)/route_skew.tcl $(GATEWAY_ROOT)/tools/hooks/top_routed_repair.tcl \
+    $(GATEWAY_FLOW)/route_repair.tcl $(GATEWAY_FLOW)/route_skew.tcl $(GATEWAY_FLOW)/route_eco.tcl \
+    $(GATEWAY_ROOT)/tools/hooks/top_routed_repair.tcl \
     $(GATEWAY_ROOT)/tools/hooks/top_routed_finish.tcl
 GATEWAY_FINAL_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_ROOT)/build/c2c_link/final.gds
 

@@ -56,6 +56,8 @@ source $::env(GATEWAY_FLOW_DIR)/route_skew.tcl
 
 source $::env(GATEWAY_ROOT)/tools/hooks/top_routed_finish.tcl
 
+source $::env(GATEWAY_FLOW_DIR)/route_eco.tcl
+
 set slvt_count 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
