@@ -390,3 +390,72 @@ commit ``dddf1b1``) reads func SS setup -27.0 ps, all of it on CHI output
 ports (``chi2_tx_snp_ready``, ``chi0_rx_dat_flit``), which sign-off meets;
 why flat timing's port budgets read these legs lower was not established.
 Its FF hold reads +1.8 ps, inside the partition, as before.
+
+Hold buffers off near-critical paths
+------------------------------------
+
+The last miss of the layout of commit ``e8594a0`` in sign-off was
+``chi0_rx_req_ready`` into ``u_slice0_rx_req.main_data_n[31]`` (-3.6 ps at
+SS in func). Timed in a session of openroad on sign-off's own extraction of
+that layout, the end had 36.3 ps of hold at FF, and its setup path ran
+through two hold buffers, one of which (``hold91728``, BUFx2, 18.8 ps at SS
+and 9.2 ps at FF) drove the flop alone::
+
+    hold91351/Y (BUFx2_ASAP7_75t_SL)        0.0250    1.1277 v
+    hold91728/Y (BUFx2_ASAP7_75t_SL)        0.0188    1.2485 v
+    u_slice0_rx_req.main_data_n[31]/D                 1.2486 v
+                                                     -0.0036   slack (VIOLATED)
+
+Hold repair inserts such buffers on the global routes and again on the
+routed database, and nothing takes them out once the tree, the SLVT flops or
+the skew buffers have given the path its hold back. We added an ECO step on
+the routed database, after the second routed repair
+(flow/c2c_gateway/route_eco.tcl). Every end within the routed repair's
+setup margin (5 ps) at SS in func loses the hold buffers on its worst
+path, slowest first, as long as every path through the buffer keeps the
+routed repair's hold margin (10 ps) at both corners in both modes once the
+buffer's own delay is gone. The loads join the buffer's input net, and only
+those nets are routed again. The step runs in the router's session with the
+10 ps input hold margin of the routed repair still set.
+
+In the flow of commit ``1564eea``, 317 ends were under the margin and 162
+buffers came out (42 on CHI ports, 18 on container outputs, 102 on
+register-to-register paths; 65 HB2xp67, 33 BUFx4, 31 BUFx2, 28 HB1xp67, 5
+HB3xp67), each leaving at least 10.0 ps of hold by the estimate. The
+detailed route of those nets took 11 s and ended with no violation but the
+notch markers.
+
+=============================================  ============  ============
+figure                                         ``e8594a0``   ``1564eea``
+=============================================  ============  ============
+flow, routed, setup WNS at SS (ps)             -5.6          -2.9
+flow, route report, setup WNS / TNS (ps)       -3.5 / -20.1  -3.2 / -3.2
+flow, routed, hold at FF (ps)                  +9.9          +10.0
+sign-off, setup at SS, func (ps)               -3.6, 1 end   +0.6
+sign-off, hold at FF, func (ps)                +6.1          +6.1
+=============================================  ============  ============
+
+Sign-off's figures are from ``signoff run --only slack,electrical`` on each
+layout (electrical passed on both). The route report's last miss,
+``chi3_rx_dat_flit[140]`` (-3.2 ps), is an output port that sign-off meets.
+
+- A first trial of the step, in a session of its own on the routed database
+  of ``e8594a0``, read the constraints before the extraction, so that the
+  port budgets counted from a register picked on an unextracted tree. It
+  read the CHI outputs at -36.7 ps and took out 306 buffers. That order is
+  not the flow's, and the trial was not kept.
+- The hold estimate leaves out the wires that the router lays again. In
+  the router's session with the input hold margin set, hold at FF came to
+  8.8 ps after the step where the estimate kept 10 ps, and 10.0 ps with the
+  budgets restored.
+
+Flat timing (``make flat-timing`` on a build of commit ``dddf1b1``) read
+CHI output ports at up to -27.0 ps at SS, which sign-off meets. Its path to
+``chi2_tx_snp_ready`` counts the output budget from
+``u_link5/u_rx_unpacker.gen_channel[1].lanes_q[126]``, clocked 569 ps
+after the source at SS, since in a flat netlist the register nearest the
+mean arrival of clk_core is picked among the partitions' registers too.
+The top's sign-off times the partitions by their views and picks among the
+top's own registers, at about 607 ps, so the flat run gives the CHI
+outputs about 38 ps less. The difference is in the budgets' reference, not
+in the paths.
