@@ -71,6 +71,7 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 59    c2c_gateway  whole sign-off on run 57 (FAIL)     -3.6        -3.6       +6.1                0        16,362 um2
 60    c2c_gateway  E1 = 1564eea: ECO, 162 hold bufs    -3.2        -3.2       +10.1     119       notch    
 61    c2c_gateway  sign-off slack, electrical, E1      +0.6        0          +6.1
+62    c2c_gateway  whole sign-off on run 60 (OPEN)     +0.6        0          +6.1                0        16,350 um2
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
@@ -85,7 +86,7 @@ Run 34's overflow is its global route's, which
 detailed routing cleared. Run 33 passed sign-off's clocks, sdc, constrained and
 exceptions checks, which had timed out in run 31. "notch" marks the 10,922 router markers between the CHI
 pins and the notch, which sign-off's routing check does not count (run 31).
-Runs 47 to 61 are of 2026-12-25. Rows 49, 51, 53, 56, 58, 59 and 61 are
+Runs 47 to 62 are of 2026-12-25. Rows 49, 51, 53, 56, 58, 59, 61 and 62 are
 sign-off's figures, and run 60's are the flow's route report (record Top
 setup closure, section Hold buffers off near-critical paths).
 

@@ -88,6 +88,55 @@ and legal.log ends on:
 The row stays in signoff/pending, and the project's legality check of the
 routed database (``make legal-top``) stands in.
 
+Top, whole run on c7702d7
+-------------------------
+
+``signoff run signoff/c2c_gateway.toml --record -j 8`` from commit
+``c7702d7`` on the routed top of commit ``1564eea``, whose flow adds the
+ECO that takes hold buffers off near-critical paths (2026-12-25, 07:02 to
+08:47, pinned to 8 cores). A build of the same flow in a scratch clone gave
+this layout, and the CI run of ``c7702d7`` (24 steps passed, on 7 cores
+beside this run) rebuilt the top's DEF byte for byte. Excerpt, with the
+notes and the pending text of the open item cut:
+
+::
+
+    OPEN  placement    3 of 4 items passed, 178 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log
+    PASS  electrical   13 of 13 items passed, 729 s
+    PASS  slack        36 of 36 items passed, 735 s
+    PASS  power        4 of 4 items passed, 939 s
+    PASS  ir           2 of 2 items passed, 2141 s
+    PASS  clocks       16 of 16 items passed, 5752 s
+    PASS  sdc          21 of 21 items passed, 5779 s
+    PASS  routing      6 of 6 items passed, 5822 s
+    PASS  drc          3 of 3 items passed, 6254 s
+    PASS  lvs          7 of 7 items passed, 6306 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN c2c_gateway (not signed off): 28 passed; open: placement; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but placement passes. The placement check stopped on the same
+vector range check (1225 against 763), a fault of the command that stays in
+signoff/pending as a 'tool:' row, so the top is not signed off. Setup and
+hold are met at every corner in both modes:
+
+=====  ======  ==============  ============
+mode   corner  setup ps        hold ps
+=====  ======  ==============  ============
+func   SS      +0.6            +18.2
+func   TT      +77.6           +13.6
+func   FF      +114.4          +6.1
+scan   SS      +4,052.2        +18.2
+scan   TT      +4,298.3        +13.6
+scan   FF      +4,400.7        +6.2
+=====  ======  ==============  ============
+
+The worst setup end at SS is ``chi2_tx_req_valid`` into
+``u_slice2_tx_req.skid_valid`` and the worst hold end at FF
+``u_slice1_rx_rsp.skid_data[54]`` into ``main_data_n[54]``. Static IR drop:
+0.87% (6.11 mV) on VDD and 0.63% (4.43 mV) on VSS. Power 1,357.8 mW, cell
+area 16,350 um2, wire length 2.12 m. The figures are in runs/signoff.csv.
+
 Top, whole run on dddf1b1
 -------------------------
 
