@@ -422,6 +422,80 @@ module c2c_gateway_tb;
   endtask
 
   // RESETS
+  function automatic logic [319:0] rx_flit(int k, int c);
+    case (c)
+      CH_REQ: return {256'b0, rx_req_flit[k]};
+      CH_SNP: return {256'b0, rx_snp_flit[k]};
+      CH_RSP: return {256'b0, rx_rsp_flit[k]};
+      default: return rx_dat_flit[k];
+    endcase
+  endfunction
+
+  // A core reset with every receive path full and the mesh's ready low. The flit lines count
+  // while valid is low, so each of the first two reset cycles is checked. The output stage
+  // inside the partition drops its valid a cycle ahead of the port slice, so at the edge where
+  // the port's valid falls its front entry is free and takes the back entry's flit, which the
+  // slice takes next. The lines show the first waiting flit and then the fourth.
+  task automatic full_rx_reset(string why);
+    logic [319:0] waiting[6][4][RX_STAGES];
+    bit stable;
+    longint earlier[6];
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      agents[k].mesh.set_traffic(0, 0, 0, 0);
+      agents[k].mesh.set_ready(0);
+      agents[k].far.set_traffic(1000, 1000, 1000, 1000, GEN_RATE);
+      agents[k].far.mask_mode = MASK_RANDOM;
+    end
+    cycles(200);
+    stable = 0;
+    for (int i = 0; i < 20 && !stable; i++) begin
+      for (int k = 0; k < NUM_LINKS; k++)
+        earlier[k] = agents[k].far.sent_messages;
+      cycles(20);
+      stable = 1;
+      for (int k = 0; k < NUM_LINKS; k++)
+        if (agents[k].far.sent_messages != earlier[k])
+          stable = 0;
+    end
+    if (!stable)
+      fail($sformatf("far die kept sending with the mesh stopped (%s)", why));
+
+    // flits in port order
+    for (int k = 0; k < NUM_LINKS; k++)
+      for (int c = 0; c < 4; c++) begin
+        if (agents[k].to_mesh.expected[c].size() < RX_STAGES)
+          fail($sformatf("link %0d: only %0d %s flits wait for the mesh (%s)", k,
+                         agents[k].to_mesh.expected[c].size(), channel_name(c), why));
+        else
+          for (int i = 0; i < RX_STAGES; i++)
+            waiting[k][c][i] = agents[k].to_mesh.expected[c][i].flit;
+      end
+
+    fork
+      core_reset(CORE_RESET_MIN);
+      begin
+        @(negedge clk_core);
+        while (!core_in_reset)
+          @(negedge clk_core);
+        for (int n = 0; n < 2; n++) begin
+          int place;
+          place = n == 0 ? 0 : RX_STAGES - 1;
+          for (int k = 0; k < NUM_LINKS; k++)
+            for (int c = 0; c < 4; c++)
+              if (rx_flit(k, c) !== waiting[k][c][place])
+                fail($sformatf("link %0d: chi_rx_%s_flit %h in reset cycle %0d, expected %h, waiting flit %0d (%s)",
+                               k, channel_port(c), rx_flit(k, c), n + 1, waiting[k][c][place], place + 1, why));
+          @(negedge clk_core);
+        end
+      end
+    join
+    wait_core_out_of_reset();
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      agents[k].traffic_off();
+      agents[k].mesh.set_ready(1000);
+    end
+  endtask
+
   // the frame's first byte in the first ring cycle after the reset
   task automatic access_after_ring_reset(string why);
     repeat (RING_DEPTH) @(negedge clk_ring);
@@ -504,6 +578,11 @@ module c2c_gateway_tb;
     if (answered && status == 8'h00 && data != 32'hC2C0_0001)
       fail($sformatf("access right after the core reset read ID %h", data));
     u_ring.read_expect(0, 8'h00, 32'hC2C0_0001);
+    far_reset_all(64);
+    bring_up("before the full receive paths");
+
+    // the core reset with every receive path full
+    full_rx_reset("receive paths full");
     far_reset_all(64);
     bring_up("end of resets");
     traffic_runs("end of resets");
