@@ -5,9 +5,7 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic, and runs every bench run against each. It passes with 26 of
 the 30 and 14 of the 20 caught. We ran it at both levels with
 ``make mutants-link`` and ``make mutants-top``. Each survivor was
-answered with a better test or shown to be equivalent, except one at the top
-whose only effect is a flit that the specification leaves open (below). No RTL
-was changed.
+answered with a better test or shown to be equivalent. No RTL was changed.
 
 Results
 -------
@@ -25,12 +23,13 @@ Results
      - ``credit_ctrl.v:91``, ``tx_packer.v:407``, both equivalent
    * - top
      - 27 of 30 and 20 of 20 caught (1032 s)
-     - 29 of 30 and 20 of 20 caught (877 s)
-     - ``rx_output_stage.v:38``, not equivalent but unseen at the top's ports
+     - 30 of 30 and 20 of 20 caught (618 s)
+     - none
 
-The top's figures come from two runs of
-``signoff run signoff/c2c_gateway.toml --only mutants``, one before and one
-after the header-burst and overrun tests below. Both proved two more mutants
+The top's figures come from runs of
+``signoff run signoff/c2c_gateway.toml --only mutants``, the first before the
+header-burst and overrun tests below, the last on commit ``ce24172`` with the
+reset check of full receive paths (2026-12-25). Both proved two more mutants
 equivalent. The first runs at the top gave 25 of 30 (652 s) and then 27 of 30
 with 19 of 20 (528 s). The two catches are by the runs ``test=credits,seed=1``
 and ``test=malformed,seed=9``.
@@ -221,20 +220,53 @@ mutant the mesh receives the new message in place of the leaving one:
    BENCH FAIL 23153000: link 3 to mesh REQ: flit 1043 at cycle 33554 is ...d477125cc40882f0, expected ...
 
 ``rx_output_stage.v:38``, ``active_next`` stuck at 1 in the logic of link 2's
-RSP output stage. It is not equivalent, but it changes nothing that the
-interface specification fixes at the top's ports, so it stays. The mutant keeps
-the stage's valid high for one cycle more after the partition's last reset
-stage is sampled low. At the top the RX slice takes its reset from the leaf
-that loads at the same edge, so the slice is in reset in that cycle and every
-flag of both is cleared at the next edge. What is left is the output entry's
-data. When the slice was full as the reset began (mesh not ready), the entry
-keeps its old flit for one cycle instead of loading, and ``chi2_rx_rsp_flit``
-differs in the third cycle of the reset, with ``chi2_rx_rsp_valid`` low. The
-specification fixes a flit only while its valid is high, so no check of the
-top bench can see it. The prover sees the flit, which is why the mutant is
-left undecided rather than proved. The partition bench, where the valid is a
-port, catches it. We worked this out from the RTL and did not trace it in
-simulation.
+RSP output stage. The mutant keeps the stage's valid high for one cycle more
+after the partition's last reset stage is sampled low. At the top the RX slice
+takes its reset from the leaf that loads at the same edge, so the slice is in
+reset in that cycle and the valid at the port never shows it. The flit lines
+do. In the design the stage's front entry is free at the edge where the port's
+valid falls, takes the back entry's flit, and the slice takes it next, so with
+a full receive path the lines show the first waiting flit and then the fourth
+in the first two reset cycles. The mutant shows the third instead. A trace of
+a scratch copy with the mutant on link 2's RSP channel alone gave this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle of the reset
+     - ``chi2_rx_rsp_valid``
+     - design
+     - mutant
+   * - before
+     - 1
+     - flit 1
+     - flit 1
+   * - first
+     - 0
+     - flit 1
+     - flit 1
+   * - second
+     - 0
+     - flit 4
+     - flit 3
+
+The resets run now ends with a core reset while the mesh holds every ready low
+and the far dies have filled every receive path, and it checks the flit lines
+of all four RX channels of all six links in those two cycles. The mutant
+fails it:
+
+.. code-block:: text
+
+   BENCH FAIL ... link 2: chi_rx_rsp_flit ... in reset cycle 2, expected ..., waiting flit 4 (receive paths full)
+
+The check holds the design as built rather than a rule of the interface
+specification, which leaves the flit lines open while valid is low. A change
+of the slice depth or of the order in which the stage and the slice leave
+reset will fail it, and the test must then follow the design. The later reset
+cycles show older queue contents and are not checked. The mutant check of
+``ce24172`` passed with the bench, coverage (98.7% of lines, 95.7% of
+branches by sign-off's count) and the gate-level runs of both netlists, each
+from a run of its own check.
 
 ``chi_slice.v:30`` is no longer drawn. The slice's main entry now loads
 whenever it is free, and the OR it named is gone.

@@ -88,6 +88,10 @@ and legal.log ends on:
 The row stays in signoff/pending, and the project's legality check of the
 routed database (``make legal-top``) stands in.
 
+A run of the placement check alone on the layout of ``1564eea`` with the
+same version (2026-12-25, 78 s) stopped on the same range check, at 1225
+against 763 as in the whole run below.
+
 Top, whole run on c7702d7
 -------------------------
 
