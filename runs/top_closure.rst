@@ -452,10 +452,47 @@ layout (electrical passed on both). The route report's last miss,
 Flat timing (``make flat-timing`` on a build of commit ``dddf1b1``) read
 CHI output ports at up to -27.0 ps at SS, which sign-off meets. Its path to
 ``chi2_tx_snp_ready`` counts the output budget from
-``u_link5/u_rx_unpacker.gen_channel[1].lanes_q[126]``, clocked 569 ps
-after the source at SS, since in a flat netlist the register nearest the
-mean arrival of clk_core is picked among the partitions' registers too.
-The top's sign-off times the partitions by their views and picks among the
-top's own registers, at about 607 ps, so the flat run gives the CHI
-outputs about 38 ps less. The difference is in the budgets' reference, not
-in the paths.
+``u_link5/u_rx_unpacker.gen_channel[1].lanes_q[126]``, since in a flat
+netlist the register nearest the mean arrival of clk_core is picked among the
+partitions' registers too.
+
+Flat timing against the budgets' reference
+------------------------------------------
+
+An earlier reading of that path put the cause in the reference's arrival
+(569 ps against a mean of about 607 ps). That compared the reference's
+early arrival, derated by 5%, with the mean of plain arrivals, and it was
+wrong. We timed the CI build of commit ``7216db4`` (layout of
+``1564eea``, the flow's extraction) at SS in two sessions of the router's
+timer with the func constraints, one on the top's netlist with the
+partition's slow view and one flat:
+
+================================================  ===========  ===========
+figure                                            top's view   flat
+================================================  ===========  ===========
+mean arrival of clk_core at the registers (ps)    607.4        608.7
+worst setup, all ends (ps)                        -3.4         -27.0
+ends failing                                      1            107
+worst CHI output (ps)                             -3.4         -27.0
+CHI outputs failing                               1            39
+worst CHI output, clock-path credit off (ps)      -33.1        -34.3
+CHI outputs failing, credit off                   516          616
+================================================  ===========  ===========
+
+The flat run's 107 ends are CHI outputs, link 2's c2c outputs and four CHI
+inputs into the port slices, every one a port path.
+
+The means agree, and so does the data path: ``chi2_tx_snp_ready`` arrives
+at 927.5 ps in both. What differs is the credit for the clock path that the
+launching register shares with the register the budgets count from. The
+top's view picked ``u_slice2_rx_dat.main_data_n[288]``, which shares most
+of its tree with ``u_link_ctrl2.fatal_seen`` (63.0 ps of credit, +29.9 ps
+of slack). The flat run's reference inside ``u_link5`` shares only the root
+buffer with the top's port registers (7.4 ps of credit, -27.0 ps). The CHI
+output budgets are therefore met only with credit from a nearby reference.
+Sign-off counts from ``u_port_slice1_tx_dat.skid_data[260]``, another of
+the top's own registers. Against a reference that shares no clock path below
+the root, as a register on the mesh side would, the CHI outputs miss by
+about 33 ps at SS on 516 ports. Closing that needs the port registers'
+clocks earlier or shorter output paths (fewer hold buffers, faster output
+buffers) and a new route of the top, which this layout does not have.
