@@ -72,6 +72,7 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 60    c2c_gateway  E1 = 1564eea: ECO, 162 hold bufs    -3.2        -3.2       +10.1     119       notch    
 61    c2c_gateway  sign-off slack, electrical, E1      +0.6        0          +6.1
 62    c2c_gateway  whole sign-off on run 60 (OPEN)     +0.6        0          +6.1                0        16,350 um2
+63    c2c_gateway  whole sign-off on run 60 (OPEN)     +0.6        0          +6.1                0        16,350 um2
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
@@ -86,8 +87,9 @@ Run 34's overflow is its global route's, which
 detailed routing cleared. Run 33 passed sign-off's clocks, sdc, constrained and
 exceptions checks, which had timed out in run 31. "notch" marks the 10,922 router markers between the CHI
 pins and the notch, which sign-off's routing check does not count (run 31).
-Runs 47 to 62 are of 2026-12-25. Rows 49, 51, 53, 56, 58, 59, 61 and 62 are
-sign-off's figures, and run 60's are the flow's route report (record Top
+Runs 47 to 63 are of 2026-12-25. Rows 49, 51, 53, 56, 58, 59, 61, 62 and 63
+are sign-off's figures, run 63 from commit ``7216db4`` with the new reset
+check in the top's bench, and run 60's are the flow's route report (record Top
 setup closure, section Hold buffers off near-critical paths).
 
 Records: `HDR_DEPTH and the first synthesis <depth.rst>`_,

@@ -92,6 +92,37 @@ A run of the placement check alone on the layout of ``1564eea`` with the
 same version (2026-12-25, 78 s) stopped on the same range check, at 1225
 against 763 as in the whole run below.
 
+Top, whole run on 7216db4
+-------------------------
+
+``signoff run signoff/c2c_gateway.toml --record -j 8`` from commit
+``7216db4`` on the same routed top of commit ``1564eea`` (2026-12-25, 12:06
+to 14:04, pinned to 8 cores). The commit adds the resets run's check of full
+receive paths to the top's bench, and the CI run of the same commit (24
+steps passed) rebuilt the top's DEF byte for byte. Excerpt, with the notes
+and the pending text of the open item cut:
+
+::
+
+    PASS  bench        16 of 16 items passed, 138 s
+    PASS  coverage     3 of 3 items passed, 198 s
+    OPEN  placement    3 of 4 items passed, 207 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log
+    PASS  slack        36 of 36 items passed, 937 s
+    PASS  gatesim      24 of 24 items passed, 996 s
+    PASS  mutants      2 of 2 items passed, 2219 s
+    PASS  ir           2 of 2 items passed, 2364 s
+    PASS  drc          3 of 3 items passed, 6826 s
+    PASS  lvs          7 of 7 items passed, 6947 s
+    SIGNOFF OPEN c2c_gateway (not signed off): 28 passed; open: placement; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equals the run on ``c7702d7`` below, and runs/signoff.csv did
+not change. The mutant check now catches all 30 and all 20. Sign-off's worst
+output setup at SS is +36.9 ps, on ``chi1_tx_dat_ready`` from
+``u_link_ctrl1.fatal_seen``, an end that flat timing reads at -24.5 ps
+(record Top setup closure, section Flat timing against the budgets'
+reference).
+
 Top, whole run on c7702d7
 -------------------------
 
