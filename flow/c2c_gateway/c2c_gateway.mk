@@ -45,13 +45,14 @@ GATEWAY_PLACE_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/scan_stitch.tcl 
     $(GATEWAY_FLOW)/place_repair.tcl $(GATEWAY_ROOT)/flow/c2c_link/place_repair.tcl $(GATEWAY_ROOT)/tools/hooks/top_repair_reach.tcl
 GATEWAY_SCAN_SDC := $(GATEWAY_ROOT)/constraints/c2c_gateway_scan.sdc
 GATEWAY_CTS_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_SCAN_SDC) $(GATEWAY_FLOW)/cts_setup.tcl \
-    $(GATEWAY_FLOW)/cts_repair.tcl $(GATEWAY_FLOW)/timing_modes.tcl $(GATEWAY_ROOT)/tools/tools.mk \
+    $(GATEWAY_FLOW)/cts_repair.tcl $(GATEWAY_FLOW)/timing_modes.tcl $(GATEWAY_FLOW)/mesh_budgets.tcl $(GATEWAY_ROOT)/tools/tools.mk \
     $(GATEWAY_ROOT)/tools/hooks/top_noise_cures_off.tcl $(GATEWAY_ROOT)/tools/hooks/top_scan_enable_tree.tcl \
     $(GATEWAY_ROOT)/tools/hooks/top_repair_reach.tcl
 GATEWAY_GRT_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_SCAN_SDC) $(GATEWAY_FLOW)/grt_setup.tcl \
-    $(GATEWAY_FLOW)/timing_modes.tcl $(GATEWAY_FLOW)/notch_congestion.tcl $(GATEWAY_ROOT)/tools/hooks/top_noise_cures_off.tcl \
+    $(GATEWAY_FLOW)/timing_modes.tcl $(GATEWAY_FLOW)/mesh_budgets.tcl $(GATEWAY_FLOW)/notch_congestion.tcl $(GATEWAY_ROOT)/tools/hooks/top_noise_cures_off.tcl \
     $(GATEWAY_ROOT)/tools/hooks/top_repair_reach.tcl
 GATEWAY_ROUTE_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/route_gate.tcl $(GATEWAY_ROOT)/tools/hooks/top_detail_route.tcl \
+    $(GATEWAY_FLOW)/timing_modes.tcl $(GATEWAY_FLOW)/mesh_budgets.tcl $(GATEWAY_ROOT)/tools/hooks/top_routed_extract.tcl \
     $(GATEWAY_FLOW)/route_repair.tcl $(GATEWAY_FLOW)/route_skew.tcl $(GATEWAY_FLOW)/route_eco.tcl \
     $(GATEWAY_ROOT)/tools/hooks/top_routed_repair.tcl \
     $(GATEWAY_ROOT)/tools/hooks/top_routed_finish.tcl
@@ -143,15 +144,15 @@ $(GATEWAY_ROOT)/doc/images/c2c_gateway_routed.png: $(GATEWAY_BUILD)/final.gds $(
 	$(call gateway_picture,$(GATEWAY_BUILD)/final.def,$(GATEWAY_BUILD)/routed_full.png,$@)
 
 # STAGE REPORTS
-# Slack of both modes at each corner, the insertion delay and skew of each
-# clock, the links' clock pins against the mean arrival and the clock slew,
-# from the given stage's database. Stage run times go to stage_times.txt.
+# Slack of both modes at each corner, the outputs against the mesh budgets,
+# the insertion delay and skew of each clock, the links' clock pins against
+# the mean arrival and the clock slew, from the given stage's database. Stage run times go to stage_times.txt.
 gateway_report = cd $(GATEWAY_BUILD) && REPORT_DB=$(1) REPORT_STAGE=$(2) REPORT_FILE=$(GATEWAY_BUILD)/$(2)_report.txt \
     GATEWAY_KIT=$(GATEWAY_KIT) LINK_ABSTRACT_DIR=$(LINK_ABSTRACT_DIR) GATEWAY_FLOW_DIR=$(GATEWAY_ROOT)/$(GATEWAY_FLOW) \
     GATEWAY_FUNC_SDC=$(GATEWAY_SDC) GATEWAY_SCAN_SDC=$(GATEWAY_SCAN_SDC) \
     taskset -c $(GATEWAY_CPUS) $(OPENROAD_EXE) -threads $(TOOL_THREADS) -no_splash -exit $(GATEWAY_ROOT)/$(GATEWAY_FLOW)/stage_report.tcl \
     > $(GATEWAY_BUILD)/$(2)_report.log 2>&1 || { tail -20 $(GATEWAY_BUILD)/$(2)_report.log; exit 1; }; \
-    grep -E "^(slack|clock [a-z_]+ +[a-z]+ +registers|ports|slew|links)" $(GATEWAY_BUILD)/$(2)_report.txt
+    grep -E "^(slack|mesh|clock [a-z_]+ +[a-z]+ +registers|ports|slew|links)" $(GATEWAY_BUILD)/$(2)_report.txt
 
 gateway_timed = start=$$(date +%s); $(1) || exit 1; echo "stage $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(GATEWAY_BUILD)/stage_times.txt
 

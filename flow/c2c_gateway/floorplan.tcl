@@ -76,7 +76,11 @@ foreach row [$block getRows] {
 # - The receive slices at 25%, since their port legs lose 60 to 70 ps to
 #   the clock derate on about 600 ps of latency, which the budget counts
 #   from the mean arrival with no credit for the shared tree. The leg from
-#   the partition keeps its 420 ps share.
+#   the partition keeps its 420 ps share. Link 0's, whose path is the
+#   longest, stand at 15%: at 25% its ready input and its outputs missed
+#   against the mesh budgets while its leg from the partition kept 47 ps in
+#   hand (record Top setup closure, section Outputs against a register on
+#   the mesh side).
 #
 # The slices of links 2 to 5 and each link's own control, counters and reset
 # stage need no region: their pins lie above and below the strip over their
@@ -190,7 +194,7 @@ foreach k {0 1} {
     set port_y [expr {$notch_y + ([lindex {0.5 2.5 1.5} $k]) * $edge_third}]
     set link_center [expr {$link_x + $link_width / 2.0}]
     set path [expr {($notch_x - $link_center) + ($port_y - $strip_bottom)}]
-    foreach {key share} [list port$k 0.0 rx$k 0.25 tx$k 0.65] {
+    foreach {key share} [list port$k 0.0 rx$k [lindex {0.15 0.25} $k] tx$k 0.65] {
         set members [dict get $slice_lists $key]
         set area [cell_area $members $dbu]
         set height [expr {$edge_third - 1.0}]

@@ -21,6 +21,15 @@ foreach mode {func scan} {
     set_input_delay {*}$::port_reference($mode) -min [expr {-$port_hold_margin}] $port_inputs
 }
 
+# MESH BUDGETS
+# The repairs on the routed database work to the mesh budgets as well
+# (mesh_budgets.tcl), from the mean arrival of the extracted tree. On
+# global routes the mean read 645 ps where extraction gave 606 ps, which
+# left the budgets 39 ps short of their purpose (record Top setup closure,
+# section Outputs against a register on the mesh side).
+source $::env(GATEWAY_ROOT)/tools/hooks/top_routed_extract.tcl
+mesh_budgets_on
+
 source $::env(GATEWAY_ROOT)/tools/hooks/top_routed_repair.tcl
 
 # SLVT CAPTURE FLOPS
@@ -66,6 +75,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 998 "$slvt_count SLVT cells after the routed repair."
 
+mesh_budgets_off
 foreach mode {func scan} {
     set_mode $mode
     set_input_delay {*}$::port_reference($mode) -min 0 $port_inputs

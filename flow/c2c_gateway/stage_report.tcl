@@ -61,6 +61,27 @@ foreach scene {slow fast typ scan_slow scan_fast} {
         [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
 
+# MESH BUDGETS
+# The functional outputs at SS against a register on the mesh side, whose
+# clock shares none of the top's tree (mesh_budgets.tcl): the worst slack,
+# the total and the count of failing outputs.
+source $::env(GATEWAY_FLOW_DIR)/mesh_budgets.tcl
+mesh_budgets_on
+set mesh_worst [find_timing_paths -path_group clk_core_mesh -path_delay max -scene slow -group_path_count 1]
+if {[llength $mesh_worst] != 1} {
+    utl::error FLW 987 "No output path against the mesh budgets."
+}
+set mesh_total 0.0
+set mesh_failing 0
+foreach path_end [find_timing_paths -path_group clk_core_mesh -path_delay max -scene slow \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set mesh_total [expr {$mesh_total + [get_property $path_end slack]}]
+    incr mesh_failing
+}
+puts $report [format "mesh slow      setup wns %8.1f tns %10.1f  failing outputs %d" \
+    [get_property [lindex $mesh_worst 0] slack] $mesh_total $mesh_failing]
+mesh_budgets_off
+
 # CLOCK TREE
 # Insertion delay and skew at the registers of each clock, at each corner.
 # Macros, and so the links, are not registers here. Their clock pins are

@@ -31,3 +31,5 @@ source $::env(GATEWAY_ROOT)/tools/hooks/top_repair_reach.tcl
 
 # The flow writes the constraints of the mode of commands.
 set_mode func
+
+source $::env(GATEWAY_FLOW_DIR)/mesh_budgets.tcl
