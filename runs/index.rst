@@ -73,6 +73,16 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 61    c2c_gateway  sign-off slack, electrical, E1      +0.6        0          +6.1
 62    c2c_gateway  whole sign-off on run 60 (OPEN)     +0.6        0          +6.1                0        16,350 um2
 63    c2c_gateway  whole sign-off on run 60 (OPEN)     +0.6        0          +6.1                0        16,350 um2
+64    c2c_gateway  sign-off placement alone, 1564eea
+65    c2c_gateway  M1: fatal flags moved, rx 12%       -10.9       -4,209     -4.7      116       notch
+66    c2c_gateway  M2: M1, mesh on routed repairs      -5.6        -2,821     +10.1     169       notch
+67    c2c_gateway  M3: mesh at the route gate          -3.9        -5.9       +10.1     119       notch
+68    c2c_gateway  M4: M3, parasitics before pick      -6.6        -1,238     -0.6      119       notch
+69    c2c_gateway  M5: M3, extraction not timed        +0.9        0          -6.6      119       notch
+70    c2c_gateway  M6: M3, extracted mesh edge         -4.9        -32.3      +10.1     119       notch
+71    c2c_gateway  M7 = 644b612: M6, link 0 rx 15%     +2.3        0          +10.1     45        notch
+72    c2c_gateway  M8: M6, link 0 rx 12%               -2.7        -2.7       +10.1     487       notch
+73    c2c_gateway  whole sign-off on run 71 (OPEN)     +2.9        0          +8.3                0        15,730 um2
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
@@ -91,6 +101,12 @@ Runs 47 to 63 are of 2026-12-25. Rows 49, 51, 53, 56, 58, 59, 61, 62 and 63
 are sign-off's figures, run 63 from commit ``7216db4`` with the new reset
 check in the top's bench, and run 60's are the flow's route report (record Top
 setup closure, section Hold buffers off near-critical paths).
+Runs 64 to 73 are of 2026-12-25 too. Run 64 stopped on the placement check's
+range check again (1225 against 763). Runs 65 to 72 are the flow's route
+reports of the trials M1 to M8, which give each output a second budget
+against a register on the mesh side (record Top setup closure, section
+Outputs against a register on the mesh side); run 71 is the layout of commit
+``644b612``, and run 73 is sign-off's on it.
 
 Records: `HDR_DEPTH and the first synthesis <depth.rst>`_,
 `Partition placement <link_placement.rst>`_,

@@ -3,19 +3,19 @@ c2c_gateway,bench_rx_data_latency_cycles,6
 c2c_gateway,bench_rx_header_latency_cycles,5
 c2c_gateway,bench_throughput_gbps,742.4
 c2c_gateway,bench_throughput_l4_gbps,742.4
-c2c_gateway,cell_area_um2,16349.9
+c2c_gateway,cell_area_um2,15729.7
 c2c_gateway,core_area_um2,378570
 c2c_gateway,die_area_um2,379164
-c2c_gateway,excepted_endpoints,3820
+c2c_gateway,excepted_endpoints,3680
 c2c_gateway,exceptions,17
-c2c_gateway,hold_slack_ns,0.00609
+c2c_gateway,hold_slack_ns,0.008313
 c2c_gateway,max_delays_ns,10.69
 c2c_gateway,period_ns,0.69
-c2c_gateway,power_mw,1357.81
-c2c_gateway,setup_slack_ns,0.000581
+c2c_gateway,power_mw,1355.4
+c2c_gateway,setup_slack_ns,0.002867
 c2c_gateway,synth_cells,45448
-c2c_gateway,timed_endpoints,88506
-c2c_gateway,wire_length_um,2.11809e+06
+c2c_gateway,timed_endpoints,88500
+c2c_gateway,wire_length_um,2.10743e+06
 c2c_link,bench_rx_data_latency_cycles,5
 c2c_link,bench_rx_header_latency_cycles,4
 c2c_link,bench_throughput_gbps,742.4

@@ -92,6 +92,61 @@ A run of the placement check alone on the layout of ``1564eea`` with the
 same version (2026-12-25, 78 s) stopped on the same range check, at 1225
 against 763 as in the whole run below.
 
+Top, whole run on 644b612
+-------------------------
+
+``signoff run signoff/c2c_gateway.toml --record -j 7`` from commit
+``644b612`` on its routed top, whose flow meets each output's budget
+against a register on the mesh side as well (2026-12-25, 17:29 to 19:21,
+pinned to 7 cores). A build of the same flow in a scratch clone gave this
+layout, and the CI run of ``644b612`` (24 steps passed, on 8 cores beside
+this run) rebuilt the top's DEF byte for byte. Excerpt, with the notes and
+the pending text of the open item cut:
+
+::
+
+    OPEN  placement    3 of 4 items passed, 623 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log
+    PASS  electrical   13 of 13 items passed, 628 s
+    PASS  slack        36 of 36 items passed, 632 s
+    PASS  ir           2 of 2 items passed, 2528 s
+    PASS  mutants      2 of 2 items passed, 4249 s
+    PASS  clocks       16 of 16 items passed, 5222 s
+    PASS  lvs          7 of 7 items passed, 5647 s
+    PASS  routing      6 of 6 items passed, 5798 s
+    PASS  drc          3 of 3 items passed, 6710 s
+    SIGNOFF OPEN c2c_gateway (not signed off): 28 passed; open: placement; not applicable: frozen, antenna, rebuilt, faults, record
+
+and legal.log ends on ``vector::_M_range_check: __n (which is 1230) >=
+this->size() (which is 763)``. The figures against the run on
+``7216db4`` below:
+
+=====================================  ==============  ==============
+figure                                 ``1564eea``     ``644b612``
+=====================================  ==============  ==============
+setup, func, SS / TT / FF (ps)         +0.6 / +77.6    +2.9 / +86.0
+                                       / +114.4        / +124.7
+output setup, func, SS (ps)            +36.9           +72.6
+setup, scan, SS / TT / FF (ps)         +4052.2 /       +4016.1 /
+                                       +4298.3 /       +4260.6 /
+                                       +4400.7         +4395.3
+hold, func, SS / TT / FF (ps)          +18.2 / +13.6   +16.4 / +15.8
+                                       / +6.1          / +8.3
+hold, scan, SS / TT / FF (ps)          +18.2 / +13.6   +16.4 / +15.8
+                                       / +6.2          / +8.3
+port registers from the mean, SS (ps)  \-              24.2 (at most
+                                                       34.5)
+static IR drop, VDD / VSS              0.87% / 0.63%   0.94% / 0.64%
+power (mW)                             1357.8          1355.4
+cell area (um2)                        16,350          15,730
+=====================================  ==============  ==============
+
+The worst setup end is now ``u_link0/chi_rx_dat_flit[198]`` into
+``u_slice0_rx_dat.main_data_n[198]``, link 0's leg from the partition, which
+the move of its receive slices toward the port made longer, and the worst
+output setup is ``c2c0_tx_data[214]``. runs/signoff.csv holds this run's
+figures.
+
 Top, whole run on 7216db4
 -------------------------
 

@@ -496,3 +496,88 @@ the root, as a register on the mesh side would, the CHI outputs miss by
 about 33 ps at SS on 516 ports. Closing that needs the port registers'
 clocks earlier or shorter output paths (fewer hold buffers, faster output
 buffers) and a new route of the top, which this layout does not have.
+
+Outputs against a register on the mesh side
+-------------------------------------------
+
+The register on the mesh side that takes a CHI output shares none of the
+top's clock tree, so no part of the derate on the tree's 600 ps is taken
+back for it. The flow now gives each functional output a second budget for
+its repairs on the routed database (flow/c2c_gateway/mesh_budgets.tcl):
+the same 345 ps (CHI) or 280 ps (container) against a clock with no tree,
+whose edge comes at the mean arrival of clk_core at SS less the early
+derate of 5%. The route report prints these budgets in a line of its own.
+Timed on the CI build of commit ``7216db4`` (layout of ``1564eea``), they
+read -26.4 ps on 106 outputs, where flat timing read -27.0 ps on 107 ends.
+
+Each trial below ran the top's flow from the synthesis netlist of that
+build with 4 threads pinned, and its figures are the flow's route report
+(setup and hold with sign-off's own budgets, then the mesh budgets) on
+2026-12-25. Port registers are those on port paths, against the mean
+arrival at SS (sign-off allows 34.5 ps).
+
+====  ==========================================  ========  =========  =======  ===============  ========  ========
+run   change from the layout of ``1564eea``       setup     TNS        hold FF  mesh budgets     port      overflow
+                                                  ps        ps         ps       ps (outputs)     regs ps   tracks
+====  ==========================================  ========  =========  =======  ===============  ========  ========
+M1    fatal flags and the gates behind them at    -10.9     -4,208.6   -4.7     -1.6 (3)         36.1      116
+      their ports, receive slices of links 0
+      and 1 at 12%, mesh budgets on the global
+      route's repair and the routed repairs
+M2    as M1, mesh budgets on the routed           -5.6      -2,821.3   +10.1    +4.1 (0)         38.6      169
+      repairs only
+M3    none up to the global route (the same       -3.9      -5.9       +10.1    -28.5 (149)      21.1      119
+      database, by checksum); mesh budgets on
+      the routed repairs, set at the route gate
+M4    M3, and the route gate estimates the        -6.6      -1,238.3   -0.6     +2.9 (0)         20.7      119
+      parasitics before it reads the constraints
+M5    M3, with an extraction ahead of the         +0.9      0          -6.6     -27.7 (112)      20.8      119
+      routed repairs that the timer did not take
+M6    M3, with the routed extraction handed to    -4.9      -32.3      +10.1    -1.6 (3)         20.6      119
+      the timer before the budgets are set
+M7    M6, and link 0's receive slices at 15% of   +2.3      0          +10.1    +5.7 (0)         25.9      45
+      their path
+M8    M6, and link 0's receive slices at 12%      -2.7      -2.7       +10.1    +7.1 (0)         22.6      487
+====  ==========================================  ========  =========  =======  ===============  ========  ========
+
+- A first run of M1 set the budgets for the tree's repair as well. That
+  repair took itself back as out of reach (-73.3 ps against its 40 ps
+  margin on ``chi2_tx_snp_ready``), so the budgets stay out of the repairs
+  before the routed database.
+- In M1 and M2 the moved cells changed the tree. The gated skid entries of
+  port slice 0 came 38 ps after the mean, past sign-off's bound, and the
+  input legs of M2 lost about 5 ps at every link, so neither was kept. The fatal
+  flags need no move in M7: its ready outputs meet the mesh budgets where
+  they stand.
+- In M3 the budgets' edge came from the mean arrival on global routes
+  (645.0 ps), where the extracted tree's mean is 607.8 ps, so they were
+  37 ps too loose and changed nothing. From M6 on, the routed database is
+  extracted for the timer before the budgets are set (edge 575.9 ps from a
+  mean of 606.2 ps).
+- In M6 the last misses were the ready input of link 0's receive data slice
+  into its output entry's enables (-5.4 ps) and three of its outputs (-1.6 ps),
+  both legs of the same slice at 25% of its path, while its leg from the
+  partition kept 46.6 ps. Moving the slice toward the port shortens both.
+  At 12% the global route overflowed by 487 tracks, at 15% by 45.
+- M7 is the layout of commit ``644b612``. Its flow's route report meets
+  setup at every corner for the first time (+2.3 ps at SS), and the CHI
+  and container outputs meet their budgets against the mesh side's
+  register with 5.7 ps in hand. The CI run of that commit rebuilt the DEF
+  of the trial byte for byte. Its whole sign-off run reads setup at SS in
+  func at +2.9 ps (on link 0's leg from the partition into the receive
+  data slice, which the move made longer) and hold at FF at
+  +8.3 ps, where the layout of ``1564eea`` read +0.6 and +6.1 ps (record
+  Sign-off runs, section Top, whole run on 644b612).
+
+Flat timing of M7 (``make flat-timing``) reads -9.8 ps at SS in func, TNS
+-4,651.7 ps, on 2,102 ends, every one a CHI input into its slice, and no
+output. In the flat netlist the mean arrival of clk_core is 611.8 ps, since
+it takes in the partitions' registers, where the route report's mean over
+the top's own registers is 595.9 ps. The reference that the flat run picks
+(``u_link4/u_rx_reassembly.u_output.back_q[265]``) arrives late at
+652.5 ps, and the input budgets count from that. The top's tree came out
+11.5 ps earlier against the partitions' registers than in the layout of
+``1564eea`` (mean 607.4 ps there, flat 608.7 ps), and flat timing moves
+the miss from the outputs to the inputs. Closing both needs the top's
+registers clocked near the partitions' mean, which this layout does not
+have.
