@@ -79,7 +79,7 @@
       "+test=malformed +seed=9",
       "+test=ring +seed=1",
       "+test=resets +seed=1",
-      "+test=handshake +seed=1"
+      "+test=handshake,resetsweep +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -238,6 +238,7 @@ module c2c_gateway_tb;
 
   task automatic check_counts(int k, longint malformed, longint fatal, string why);
     logic [31:0] value;
+    wait_ring_after_core_reset();
     u_ring.read_value(0, 8'h10 + 4 * k, value);
     if (value != malformed)
       fail($sformatf("link %0d: MALFORMED_COUNT %0d, expected %0d (%s)", k, value, malformed, why));
@@ -496,10 +497,22 @@ module c2c_gateway_tb;
     end
   endtask
 
-  // the frame's first byte in the first ring cycle after the reset
-  task automatic access_after_ring_reset(string why);
+  // The frame's first byte in the first ring cycle after the reset. After a core reset in the
+  // same window the read may also be refused with 0x01.
+  task automatic access_after_ring_reset(string why, bit core_reset_too = 0);
+    int status;
+    logic [31:0] data;
+    bit answered;
     repeat (RING_DEPTH) @(negedge clk_ring);
-    u_ring.read_expect(0, 8'h00, 32'hC2C0_0001);
+    if (!core_reset_too)
+      u_ring.read_expect(0, 8'h00, 32'hC2C0_0001);
+    else begin
+      u_ring.access(0, 0, 8'h00, 32'b0, status, data, answered);
+      if (!answered || (status != 8'h00 && status != 8'h01))
+        fail($sformatf("read of ID after %s: answered %0d status 0x%02h", why, answered, status));
+      else if (status == 8'h00 && data != 32'hC2C0_0001)
+        fail($sformatf("read of ID after %s gave %h", why, data));
+    end
   endtask
 
   task automatic test_resets();
@@ -510,6 +523,7 @@ module c2c_gateway_tb;
     // the core reset alone in mid-traffic
     bring_up("resets start");
     cycles(150);
+    wait_ring_after_core_reset();
     u_ring.write_expect(1, 8'h02, 32'hC0DE_0001);
     u_ring.write_expect(0, 8'h01, 32'h0000_002A);
     u_ring.write_expect(0, 8'h13, 32'h0000_1234);
@@ -523,6 +537,7 @@ module c2c_gateway_tb;
         fail($sformatf("far die %0d not FATAL after the DUT's core reset", k));
       agents[k].traffic_off();
     end
+    wait_ring_after_core_reset();
     u_ring.read_expect(1, 8'h02, 32'h0);
     u_ring.read_expect(0, 8'h01, 32'h0000_003F);
     u_ring.read_expect(0, 8'h13, 32'h0);
@@ -563,7 +578,8 @@ module c2c_gateway_tb;
     join
     for (int k = 0; k < NUM_LINKS; k++)
       agents[k].traffic_off();
-    access_after_ring_reset("both resets");
+    access_after_ring_reset("both resets", 1);
+    wait_ring_after_core_reset();
     u_ring.read_expect(4, 8'h02, 32'h0);
     far_reset_all(64);
     bring_up("after both resets");
@@ -577,6 +593,7 @@ module c2c_gateway_tb;
       fail($sformatf("access right after the core reset: answered %0d status 0x%02h", answered, status));
     if (answered && status == 8'h00 && data != 32'hC2C0_0001)
       fail($sformatf("access right after the core reset read ID %h", data));
+    wait_ring_after_core_reset();
     u_ring.read_expect(0, 8'h00, 32'hC2C0_0001);
     far_reset_all(64);
     bring_up("before the full receive paths");
@@ -619,10 +636,235 @@ module c2c_gateway_tb;
     settle(2000, "handshake");
   endtask
 
+  // CORE RESET SWEPT ACROSS A RING ACCESS
+  // Ring edges are numbered as the ring host counts them: a byte sampled at edge n is in ring
+  // cycle n, and a reset's start or end holds the number of edges before it.
+  localparam int PLACE_CLEAR = 0;             // ended more than the window before the last byte
+  localparam int PLACE_JUST_BEFORE = 1;       // ended before the first byte, within the window
+  localparam int PLACE_OVERLAP = 2;           // in effect between the first and last byte
+  localparam int PLACE_AFTER_REQUEST = 3;     // started after the last byte, before the response
+  localparam int PLACE_AFTER_RESPONSE = 4;
+
+  longint request_first_edge;
+  longint request_last_edge;
+  longint response_edge;
+  longint reset_start_count;
+  longint reset_end_count;
+  int request_bytes;
+  bit response_open;
+
+  initial begin
+    request_bytes = 0;
+    response_open = 0;
+  end
+
+  always @(posedge clk_ring) begin
+    if (ring_in_frame === 1'b1) begin
+      if (request_bytes == 0)
+        request_first_edge <= u_ring.ring_cycle + 1;
+      if (request_bytes == 5)
+        request_last_edge <= u_ring.ring_cycle + 1;
+      request_bytes <= request_bytes + 1;
+    end else
+      request_bytes <= 0;
+    if (ring_out_frame === 1'b1 && !response_open)
+      response_edge <= u_ring.ring_cycle + 1;
+    response_open <= ring_out_frame === 1'b1;
+  end
+
+  always @(posedge core_in_reset)
+    reset_start_count = u_ring.ring_cycle;
+
+  always @(negedge core_in_reset)
+    reset_end_count = u_ring.ring_cycle;
+
+  function automatic string place_name(int place);
+    case (place)
+      PLACE_CLEAR: return "clear before";
+      PLACE_JUST_BEFORE: return "just before";
+      PLACE_OVERLAP: return "overlapping";
+      PLACE_AFTER_REQUEST: return "after the request";
+      default: return "after the response";
+    endcase
+  endfunction
+
+  // Read or write one register with rst_core_n driven low offset_ns after the first byte is
+  // driven on ring_in. SCRATCH is used at the link nodes and LINK_ENABLE at node 0.
+  task automatic reset_across_access(int node, bit write, real offset_ns, int index, output int place,
+                                     output bit refused, output longint since_end);
+    int address;
+    logic [31:0] reset_value;
+    logic [31:0] known;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [31:0] want;
+    int status;
+    bit answered;
+    int lead;
+    real delay_ns;
+    string kind;
+    string what;
+    address = node == 0 ? 8'h01 : 8'h02;
+    reset_value = node == 0 ? 32'h0000_003F : 32'h0;
+    case (node)
+      0: known = 32'h0000_002A;
+      3: known = 32'h5C3A_0F03;
+      default: known = 32'hEE80_8B0B;
+    endcase
+    if (node == 0)
+      value = index % 2 ? 32'h0000_0015 : 32'h0000_002A;
+    else
+      value = 32'h7E4B_6541 + (index << 12);
+    if (write)
+      kind = "write";
+    else
+      kind = "read";
+    what = $sformatf("node %0d %s with rst_core_n low %0.1f ns after the first byte", node, kind, offset_ns);
+
+    wait_ring_after_core_reset();
+    if (!write)
+      u_ring.write_expect(node, address, known);
+
+    // the access starts lead ring cycles after an anchor edge, so the reset may come first
+    lead = offset_ns < 0.0 ? int'($ceil(-offset_ns / ring_period_ns)) : 0;
+    delay_ns = (lead + 1) * ring_period_ns + offset_ns;
+    ring_cycles(1);
+    fork
+      begin
+        ring_cycles(lead);
+        u_ring.access(node, write, address, write ? value : 32'b0, status, data, answered);
+      end
+      begin
+        #(delay_ns);
+        core_reset(CORE_RESET_MIN);
+      end
+    join
+    wait_core_out_of_reset();
+
+    since_end = request_last_edge - reset_end_count;
+    if (reset_end_count < request_first_edge)
+      place = since_end > RESET_RING_WINDOW ? PLACE_CLEAR : PLACE_JUST_BEFORE;
+    else if (reset_start_count < request_last_edge)
+      place = PLACE_OVERLAP;
+    else if (reset_start_count < response_edge)
+      place = PLACE_AFTER_REQUEST;
+    else
+      place = PLACE_AFTER_RESPONSE;
+    refused = answered && status == 8'h01;
+    if (trace)
+      $display("trace reset sweep: %s: %s, reset edges %0d to %0d, request %0d to %0d, response %0d, status %0d",
+               what, place_name(place), reset_start_count, reset_end_count, request_first_edge,
+               request_last_edge, response_edge, status);
+
+    // status and read data
+    if (!answered) begin
+      fail($sformatf("reset sweep: no response to the %s", what));
+      return;
+    end
+    if (status != 8'h00 && status != 8'h01)
+      fail($sformatf("reset sweep: status 0x%02h for the %s", status, what));
+    else if (refused && (place == PLACE_CLEAR || place == PLACE_AFTER_RESPONSE))
+      fail($sformatf("reset sweep: status 0x01 for the %s, reset %s (%0d ring cycles from its end to the last byte)",
+                     what, place_name(place), since_end));
+    else if (!refused && place == PLACE_OVERLAP)
+      fail($sformatf("reset sweep: status 0x00 with data %h for the %s, reset overlapping the request", data,
+                     what));
+    else if (!refused && !write) begin
+      want = place <= PLACE_JUST_BEFORE ? reset_value : known;
+      if (data !== want)
+        fail($sformatf("reset sweep: read gave %h for the %s, reset %s, expected %h", data, what,
+                       place_name(place), want));
+    end
+
+    // The reset clears a write performed before it, so only a write performed after the
+    // reset's effect may still stand.
+    if (write) begin
+      wait_ring_after_core_reset();
+      u_ring.read_value(node, address, after);
+      want = place <= PLACE_JUST_BEFORE && !refused ? value : reset_value;
+      if (after !== want)
+        fail($sformatf("reset sweep: register holds %h after the %s answered 0x%02h, reset %s, expected %h",
+                       after, what, status, place_name(place), want));
+    end
+  endtask
+
+  task automatic test_resetsweep();
+    int nodes[3];
+    real offsets[$];
+    real step_ns;
+    int count[3][5];
+    longint last_refused[3];
+    longint first_done[3];
+    int index;
+    nodes = '{0, 3, 6};
+    if ($value$plusargs("sweep_step_ns=%f", step_ns))
+      for (real offset = -460.0; offset <= 360.0; offset += step_ns)
+        offsets.push_back(offset);
+    else
+      offsets = '{-280.0, -190.0, -120.0, -60.0, -25.0, 5.0, 32.0, 45.0, 60.0, 90.0, 390.0};
+    for (int n = 0; n < 3; n++) begin
+      last_refused[n] = -1;
+      first_done[n] = -1;
+      for (int p = 0; p < 5; p++)
+        count[n][p] = 0;
+    end
+    for (int k = 0; k < NUM_LINKS; k++)
+      agents[k].link_up = 0;
+
+    index = 0;
+    foreach (offsets[i])
+      for (int n = 0; n < 3; n++) begin
+        int place;
+        bit refused;
+        longint since_end;
+        reset_across_access(nodes[n], (i + n) % 2, offsets[i], index, place, refused, since_end);
+        index++;
+        count[n][place]++;
+        if (place <= PLACE_JUST_BEFORE && refused && since_end > last_refused[n])
+          last_refused[n] = since_end;
+        if (place <= PLACE_JUST_BEFORE && !refused && (first_done[n] < 0 || since_end < first_done[n]))
+          first_done[n] = since_end;
+      end
+
+    // ring cycles from the reset's end to the request's last byte on ring_in
+    for (int n = 0; n < 3; n++) begin
+      $display("reset sweep node %0d: %0d clear before, %0d just before, %0d overlapping, %0d after the request, %0d after the response",
+               nodes[n], count[n][PLACE_CLEAR], count[n][PLACE_JUST_BEFORE], count[n][PLACE_OVERLAP],
+               count[n][PLACE_AFTER_REQUEST], count[n][PLACE_AFTER_RESPONSE]);
+      if (last_refused[n] < 0)
+        $display("reset sweep node %0d: no status 0x01 with the reset ended before the first byte, 0x00 from %0d ring cycles before the last byte",
+                 nodes[n], first_done[n]);
+      else
+        $display("reset sweep node %0d: status 0x01 with the reset ending up to %0d ring cycles before the last byte, 0x00 from %0d",
+                 nodes[n], last_refused[n], first_done[n]);
+      if (count[n][PLACE_CLEAR] == 0 || count[n][PLACE_OVERLAP] == 0 || count[n][PLACE_AFTER_RESPONSE] == 0)
+        fail($sformatf("reset sweep node %0d: the offsets missed a part of the window", nodes[n]));
+    end
+
+    wait_ring_after_core_reset();
+    u_ring.write_expect(0, 8'h01, {26'b0, enable_shadow});
+    far_reset_all(64);
+    bring_up("after the reset sweep");
+    traffic_runs("after the reset sweep");
+    settle(2000, "reset sweep");
+  endtask
+
   // MAIN
   string test_name;
+  string test_list[$];
   int seed;
   real watchdog_ns;
+
+  function automatic void split_names(string text, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
 
   initial begin
     test_name = "workload";
@@ -650,20 +892,24 @@ module c2c_gateway_tb;
     rst_core_n = 1;
     wait_core_out_of_reset();
     repeat (RING_DEPTH + 2) @(negedge clk_ring);
-    case (test_name)
-      "workload": test_workload(agents[0].far.delay == 2 ? "throughput_gbps" : "throughput_l4_gbps");
-      "latency": test_latency();
-      "partial": test_partial();
-      "credits": test_credits();
-      "backpressure": test_backpressure();
-      "linkloss": test_linkloss();
-      "dieresets": test_dieresets();
-      "malformed": test_malformed();
-      "ring": test_ring();
-      "resets": test_resets();
-      "handshake": test_handshake();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may hold several tests, separated by commas, in that order
+    split_names(test_name, test_list);
+    foreach (test_list[i])
+      case (test_list[i])
+        "workload": test_workload(agents[0].far.delay == 2 ? "throughput_gbps" : "throughput_l4_gbps");
+        "latency": test_latency();
+        "partial": test_partial();
+        "credits": test_credits();
+        "backpressure": test_backpressure();
+        "linkloss": test_linkloss();
+        "dieresets": test_dieresets();
+        "malformed": test_malformed();
+        "ring": test_ring();
+        "resets": test_resets();
+        "handshake": test_handshake();
+        "resetsweep": test_resetsweep();
+        default: fail($sformatf("unknown test %s", test_list[i]));
+      endcase
     u_ring.expect_silence(5, "end of test");
     finish_run();
   end

@@ -291,6 +291,7 @@ module c2c_link_tb;
     missing = '{8'h03, 8'h04, 8'h10, 8'h40, 8'h7F};
     bring_up("ring start");
     cycles(200);
+    wait_ring_after_core_reset();
     u_ring.read_expect(0, 8'h00, 32'h0000_000E);
     check_credit_register(0, "ring");
     u_ring.read_expect(0, 8'h02, 32'h0);
@@ -348,10 +349,22 @@ module c2c_link_tb;
   endtask
 
   // RESETS
-  // read SCRATCH with the frame's first byte in the first ring cycle after the reset
-  task automatic access_after_ring_reset(logic [31:0] scratch);
+  // Read SCRATCH with the frame's first byte in the first ring cycle after the reset. After a
+  // core reset in the same window the read may also be refused with 0x01.
+  task automatic access_after_ring_reset(logic [31:0] scratch, bit core_reset_too = 0);
+    int status;
+    logic [31:0] data;
+    bit answered;
     repeat (RING_DEPTH) @(negedge clk_ring);
-    u_ring.read_expect(0, 8'h02, scratch);
+    if (!core_reset_too)
+      u_ring.read_expect(0, 8'h02, scratch);
+    else begin
+      u_ring.access(0, 0, 8'h02, 32'b0, status, data, answered);
+      if (!answered || (status != 8'h00 && status != 8'h01))
+        fail($sformatf("read after both resets: answered %0d status 0x%02h", answered, status));
+      else if (status == 8'h00 && data !== scratch)
+        fail($sformatf("read after both resets gave SCRATCH %h, expected %h", data, scratch));
+    end
   endtask
 
   task automatic test_resets();
@@ -362,6 +375,7 @@ module c2c_link_tb;
     // the core reset alone in mid-traffic
     bring_up("resets start");
     cycles(150);
+    wait_ring_after_core_reset();
     u_ring.write_expect(0, 8'h02, 32'hC0DE_0001);
     traffic(1000, 1000, 1000, 1000, MASK_RANDOM);
     cycles(300);
@@ -373,6 +387,7 @@ module c2c_link_tb;
         fail("far die not FATAL after the DUT's core reset");
       agents[k].traffic_off();
     end
+    wait_ring_after_core_reset();
     u_ring.read_expect(0, 8'h02, 32'h0);
     u_ring.read_expect(0, 8'h00, 32'h0000_000D);
     u_ring.read_expect(0, 8'h01, 32'h0);
@@ -407,7 +422,7 @@ module c2c_link_tb;
     join
     for (int k = 0; k < NUM_LINKS; k++)
       agents[k].traffic_off();
-    access_after_ring_reset(32'h0);
+    access_after_ring_reset(32'h0, 1);
     far_reset_all(64);
     bring_up("after both resets");
     traffic_runs("after both resets");
@@ -418,6 +433,7 @@ module c2c_link_tb;
     u_ring.access(0, 0, 8'h00, 32'b0, status, data, answered);
     if (!answered || (status != 8'h00 && status != 8'h01))
       fail($sformatf("access right after the core reset: answered %0d status 0x%02h", answered, status));
+    wait_ring_after_core_reset();
     u_ring.read_expect(0, 8'h02, 32'h0);
     far_reset_all(64);
     bring_up("end of resets");
@@ -430,6 +446,7 @@ module c2c_link_tb;
   task automatic test_handshake();
     for (int k = 0; k < NUM_LINKS; k++)
       agents[k].link_up = 0;
+    wait_ring_after_core_reset();
     for (int offset = 0; offset < 26; offset++) begin
       u_ring.write_expect(0, 8'h02, 32'h600D_0000 + offset);
       reset_during_access(0, 8'h02, offset % 2, offset, 32'h600D_0000 + offset, 32'h0, 1);

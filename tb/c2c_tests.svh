@@ -49,6 +49,24 @@
       @(negedge clk_core);
   endtask
 
+  // RING WINDOW AFTER A CORE RESET
+  // A request whose last byte arrives within this many ring cycles after a core reset's effect
+  // ends may still be answered 0x01, so an access that must answer 0x00 waits it out.
+  localparam int RESET_RING_WINDOW = 26;
+
+  int ring_cycles_out_of_reset = 0;      // saturates past the window
+
+  always @(posedge clk_ring)
+    if (core_in_reset || core_reset_pending)
+      ring_cycles_out_of_reset <= 0;
+    else if (ring_cycles_out_of_reset <= RESET_RING_WINDOW)
+      ring_cycles_out_of_reset <= ring_cycles_out_of_reset + 1;
+
+  task automatic wait_ring_after_core_reset();
+    while (core_in_reset || core_reset_pending || ring_cycles_out_of_reset <= RESET_RING_WINDOW)
+      @(negedge clk_ring);
+  endtask
+
   task automatic wait_up(int limit, string why);
     for (int i = 0; i < limit; i++) begin
       bit all_up;
@@ -163,12 +181,14 @@
 
   task automatic check_link_status(int k, int state, int cause, string why);
     logic [31:0] value;
+    wait_ring_after_core_reset();
     u_ring.read_value(link_node(k), 8'h00, value);
     if (value[1:0] != state[1:0] || value[6:4] != cause[2:0])
       fail($sformatf("link %0d: LINK_STATUS %h, expected state %0d cause %0d (%s)", k, value, state, cause, why));
   endtask
 
   task automatic check_credit_register(int k, string why);
+    wait_ring_after_core_reset();
     u_ring.read_expect(link_node(k), 8'h01, {8'd128, 8'(agents[k].far.credit_max[2]),
                        8'(agents[k].far.credit_max[1]), 8'(agents[k].far.credit_max[0])});
   endtask
@@ -845,6 +865,8 @@
     bit answered;
     logic [31:0] value;
     value = 32'h5A00_0000 | (offset << 8) | node;
+    // start clear of the previous reset's window, so that only this reset can refuse the access
+    wait_ring_after_core_reset();
     fork
       u_ring.access(node, write, address, value, status, data, answered);
       begin
@@ -865,6 +887,7 @@
       fail($sformatf("handshake: read gave %h with the core reset at ring cycle %0d, expected %h or %h",
                      data, offset, old_value, reset_value));
     if (read_after) begin
+      wait_ring_after_core_reset();
       u_ring.read_value(node, address, after);
       if (write) begin
         if (status == 8'h01 && after !== reset_value)
