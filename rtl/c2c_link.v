@@ -58,6 +58,9 @@ module c2c_link #(
 );
 
   localparam TX_DEPTH       = (HDR_DEPTH < 4) ? 4 : HDR_DEPTH;
+  // A DAT flit holds its header entry for six cycles, so eight entries keep
+  // one beat a cycle at every accepted depth.
+  localparam DAT_DEPTH      = (TX_DEPTH < 8) ? 8 : TX_DEPTH;
   localparam RX_DEPTH       = HDR_DEPTH + 4;
   localparam HEADER_CREDITS = HDR_DEPTH + 4;
   localparam DATA_CREDITS   = 128;
@@ -100,7 +103,7 @@ module c2c_link #(
   wire [TX_DEPTH*64-1:0] req_entries;
   wire [TX_DEPTH*64-1:0] snp_entries;
   wire [TX_DEPTH*64-1:0] rsp_entries;
-  wire [TX_DEPTH*74-1:0] dat_entries;
+  wire [DAT_DEPTH*74-1:0] dat_entries;
   wire [TX_DEPTH-1:0]    req_head;
   wire [TX_DEPTH-1:0]    snp_head;
   wire [TX_DEPTH-1:0]    rsp_head;
@@ -136,7 +139,8 @@ module c2c_link #(
   assign state_code = fatal ? 2'd0 : state;
 
   tx_ingress #(
-    .DEPTH (TX_DEPTH)
+    .DEPTH     (TX_DEPTH),
+    .DAT_DEPTH (DAT_DEPTH)
   ) u_tx_ingress (
     .clk                 (clk_core),
     .rst_n               (core_reset_q),
@@ -189,7 +193,8 @@ module c2c_link #(
   );
 
   tx_packer #(
-    .DEPTH (TX_DEPTH)
+    .DEPTH     (TX_DEPTH),
+    .DAT_DEPTH (DAT_DEPTH)
   ) u_tx_packer (
     .clk                (clk_core),
     .rst_n              (core_reset_q),

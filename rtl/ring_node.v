@@ -28,6 +28,7 @@ module ring_node (
   reg  [1:0]  state;
   reg         request;
   reg         abort;       // core reset seen, answer with status 0x01
+  reg  [4:0]  reset_age;   // ring cycles since the core was last seen in reset
   reg  [2:0]  out_count;
   reg         out_frame;
 
@@ -60,8 +61,10 @@ module ring_node (
     .q     (acknowledge_ring)
   );
 
+  // A ring reset alone must not look like a core reset, so this synchronizer
+  // resets to running. No request can complete before it shows the core.
   sync_ff #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_core_reset_sync (
     .clk   (clk_ring),
     .rst_n (ring_rst_n),
@@ -89,6 +92,26 @@ module ring_node (
   wire       capture = ring_in_frame & in_take & (state == IDLE);
   wire       request_done = capture & (in_count == 3'd5);
   wire       core_in_reset = ~core_running;
+
+  // RECENT CORE RESET
+  // A request reaches a node up to 18 ring cycles after its first byte
+  // reaches the block, through the ring master's delay line and the nodes
+  // ahead. A core reset shorter than that can end before the request arrives,
+  // so a request that completes within 23 ring cycles of the last in-reset
+  // sample is not performed either.
+  localparam [4:0] RESET_HOLD = 5'd23;
+
+  wire       reset_recent = core_in_reset | (reset_age != RESET_HOLD);
+
+  always @(posedge clk_ring) begin
+    if (!ring_rst_n) begin
+      reset_age <= RESET_HOLD;
+    end else if (core_in_reset) begin
+      reset_age <= 5'd0;
+    end else if (reset_age != RESET_HOLD) begin
+      reset_age <= reset_age + 5'd1;
+    end
+  end
 
   always @(posedge clk_ring) begin
     if (!ring_rst_n) begin
@@ -149,8 +172,8 @@ module ring_node (
       case (state)
         IDLE: begin
           if (request_done) begin
-            abort <= core_in_reset;
-            state <= core_in_reset ? RESPOND : REQUEST;
+            abort <= reset_recent;
+            state <= reset_recent ? RESPOND : REQUEST;
           end
         end
         REQUEST: begin

@@ -1,6 +1,7 @@
 // Transmit ingress: CHI input registers, message queues and data compaction.
 module tx_ingress #(
-  parameter DEPTH = 12
+  parameter DEPTH = 12,
+  parameter DAT_DEPTH = 12
 ) (
   input                   clk,
   input                   rst_n,
@@ -34,7 +35,7 @@ module tx_ingress #(
   output [DEPTH*64-1:0]   rsp_entries,
   output [DEPTH-1:0]      rsp_head,
   output [3:0]            rsp_level,
-  output [DEPTH*74-1:0]   dat_entries,   // header, payload index, data granules
+  output [DAT_DEPTH*74-1:0] dat_entries,   // header, payload index, data granules
   output                  dat_write,
 
   output                  payload_write_valid,
@@ -157,9 +158,9 @@ module tx_ingress #(
       payload_tail_q <= 7'd0;
     end else begin
       if (dat_accept) begin
-        dat_ready_q <= active_next & ~fatal_next & (dat_used < DEPTH - 1);
+        dat_ready_q <= active_next & ~fatal_next & (dat_used < DAT_DEPTH - 1);
       end else begin
-        dat_ready_q <= active_next & ~fatal_next & (dat_used < DEPTH);
+        dat_ready_q <= active_next & ~fatal_next & (dat_used < DAT_DEPTH);
       end
       dat_valid_q <= dat_accept;
       dat_count_q <= dat_count_q + {4'd0, dat_valid_q} - {4'd0, dat_pop};
@@ -237,23 +238,23 @@ module tx_ingress #(
   // DAT HEADER QUEUE
   // Entries leave in order through the packer's own pointers, so this queue
   // keeps only its tail.
-  localparam [DEPTH-1:0] FIRST = {{(DEPTH-1){1'b0}}, 1'b1};
+  localparam [DAT_DEPTH-1:0] FIRST = {{(DAT_DEPTH-1){1'b0}}, 1'b1};
 
-  reg  [DEPTH-1:0] dat_tail_q;   // one-hot
+  reg  [DAT_DEPTH-1:0] dat_tail_q;   // one-hot
 
   always @(posedge clk) begin
     if (!rst_n) begin
       dat_tail_q <= FIRST;
     end else begin
       if (dat_valid_q) begin
-        dat_tail_q <= {dat_tail_q[DEPTH-2:0], dat_tail_q[DEPTH-1]};
+        dat_tail_q <= {dat_tail_q[DAT_DEPTH-2:0], dat_tail_q[DAT_DEPTH-1]};
       end
     end
   end
 
   genvar entry;
   generate
-    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : gen_dat_entry
+    for (entry = 0; entry < DAT_DEPTH; entry = entry + 1) begin : gen_dat_entry
       wire        clk_entry;
       reg  [73:0] data_q;
 

@@ -1,6 +1,7 @@
 // Transmit packer: message select under credits and the container registers.
 module tx_packer #(
-  parameter DEPTH = 12
+  parameter DEPTH = 12,
+  parameter DAT_DEPTH = 12
 ) (
   input                  clk,
   input                  rst_n,
@@ -17,7 +18,7 @@ module tx_packer #(
   input  [DEPTH*64-1:0]  rsp_entries,
   input  [DEPTH-1:0]     rsp_head,
   input  [3:0]           rsp_level,
-  input  [DEPTH*74-1:0]  dat_entries,
+  input  [DAT_DEPTH*74-1:0] dat_entries,
   input                  dat_write,
   output [4:0]           req_pop,         // one-hot counts
   output [4:0]           snp_pop,
@@ -41,7 +42,7 @@ module tx_packer #(
   output                 evt_tx_msg
 );
 
-  localparam [DEPTH-1:0] FIRST = {{(DEPTH-1){1'b0}}, 1'b1};
+  localparam [DAT_DEPTH-1:0] FIRST = {{(DAT_DEPTH-1){1'b0}}, 1'b1};
 
   integer level;
   integer granule;
@@ -52,13 +53,13 @@ module tx_packer #(
   // A payload moves from the read issue register (issue) to the held macro
   // output (access) and into the staging register (staged). The macro output
   // holds until the next read, so it serves as a second entry.
-  reg  [DEPTH-1:0] next_pointer_q;     // next DAT header to read
+  reg  [DAT_DEPTH-1:0] next_pointer_q;     // next DAT header to read
   reg  [4:0]       unissued_q;
   reg              issue_valid_q;
-  reg  [DEPTH-1:0] issue_pointer_q;
+  reg  [DAT_DEPTH-1:0] issue_pointer_q;
   reg  [2:0]       issue_granules_q;
   reg              access_valid_q;
-  reg  [DEPTH-1:0] access_pointer_q;
+  reg  [DAT_DEPTH-1:0] access_pointer_q;
   reg  [2:0]       access_granules_q;
   reg              staged_valid_q;
   reg  [2:0]       staged_granules_q;
@@ -85,7 +86,7 @@ module tx_packer #(
     access_header = 64'd0;
     next_index = 7'd0;
     next_granules = 3'd0;
-    for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+    for (entry = 0; entry < DAT_DEPTH; entry = entry + 1) begin
       access_header = access_header | ({64{access_pointer_q[entry]}} & dat_entries[74*entry +: 64]);
       next_index = next_index | ({7{next_pointer_q[entry]}} & dat_entries[74*entry+64 +: 7]);
       next_granules = next_granules | ({3{next_pointer_q[entry]}} & dat_entries[74*entry+71 +: 3]);
@@ -276,7 +277,7 @@ module tx_packer #(
       unissued_q <= unissued_q + {4'd0, dat_write} - {4'd0, issue};
       issue_valid_q <= issue;
       if (issue) begin
-        next_pointer_q <= {next_pointer_q[DEPTH-2:0], next_pointer_q[DEPTH-1]};
+        next_pointer_q <= {next_pointer_q[DAT_DEPTH-2:0], next_pointer_q[DAT_DEPTH-1]};
         issue_pointer_q <= next_pointer_q;
         issue_granules_q <= next_granules;
       end
