@@ -15,9 +15,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macro has a typical view only, so it gets twice the cells' derate.
+# The SRAM macro has a typical view only, so it gets twice the cells' derate,
+# on its delays and on its setup and hold checks (55 ps for the view's 50).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # DRIVERS AND LOADS
 if {![info exists ::env(SDC_IDEAL_DRIVERS)]} {

@@ -147,12 +147,15 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 }
 
 # The macros have a typical view only. The partition's own constraints give
-# them twice the cells' derate, and the top's constraints can't see them.
+# them twice the cells' derate, on delays and on setup and hold checks, and the
+# top's constraints can't see them.
 foreach name $::env(FLAT_TYPICAL_CELLS) {
     set typical [get_lib_cells */$name]
     set_timing_derate -early 0.90 -cell_delay $typical
     set_timing_derate -late 1.10 -cell_delay $typical
-    note typical_derate $name 0.90 1.10
+    set_timing_derate -early 1.10 -cell_check $typical
+    set_timing_derate -late 1.10 -cell_check $typical
+    note typical_derate $name 0.90 1.10 1.10 1.10
 }
 
 # SLACK

@@ -25,7 +25,7 @@ def read_report(path):
         "mode": 1, "corner": 1, "clocks": 1, "library": 1, "netlist": 1, "cells": 1,
         "unlinked": 1, "unlinked_cell": 2, "partition": 3, "spef": None, "unannotated": 1,
         "unannotated_constant": 1, "unannotated_unloaded": 1, "unannotated_driver": 1,
-        "sdc": 1, "typical_derate": 3, "setup": 3, "hold": 3, "path": 5, "seconds": 1,
+        "sdc": 1, "typical_derate": 5, "setup": 3, "hold": 3, "path": 5, "seconds": 1,
         "complete": 0, "failed": None,
     }
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -57,6 +57,9 @@ def read_report(path):
                 else:
                     raise ValueError
             elif key == "typical_derate":
+                # early and late delay derates, then early and late check derates
+                if [float(value) for value in values[1:]] != [0.90, 1.10, 1.10, 1.10]:
+                    raise ValueError
                 run["typical"].append(values[0])
             elif key in ("setup", "hold"):
                 run["checks"][key] = (float(values[0]), float(values[1]), int(values[2]))
