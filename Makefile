@@ -37,10 +37,10 @@ mutants-top:
 
 early: early-link early-top
 
-early-link:
+early-link: place-link
 	$(SIGNOFF) run signoff/c2c_link.toml --early build/c2c_link/placed.def --out $(BUILD)/signoff/early_link
 
-early-top:
+early-top: place-top
 	$(SIGNOFF) run signoff/c2c_gateway.toml --early build/c2c_gateway/placed.def --out $(BUILD)/signoff/early_top
 
 # PROJECT CHECKS
@@ -51,6 +51,12 @@ check: check-link check-top check-withdrawn
 .PHONY: xcheck
 xcheck:
 	tools/xcheck.sh link gateway
+
+# One partition looped back to itself at each accepted HDR_DEPTH: one full DAT
+# beat a cycle after the warm-up, delivered in order and unchanged.
+.PHONY: dat-rate
+dat-rate:
+	tools/dat_rate.sh
 
 check-withdrawn:
 	scripts/check_withdrawn.sh
@@ -114,8 +120,8 @@ signoff-top: signoff-link
 	$(SIGNOFF) run signoff/c2c_gateway.toml
 
 # CONTINUOUS INTEGRATION
-CI_STEPS ?= kit bench-link bench-top xcheck coverage-link coverage-top mutants-link mutants-top \
-    route-link slack-link clock-link check-link equiv-link abstract-link \
-    route-top abstract-top slack-top check-top legal-top ir-top equiv-top scan-shift flat-timing check-withdrawn
+CI_STEPS ?= kit bench-link bench-top xcheck dat-rate coverage-link coverage-top mutants-link mutants-top \
+    route-link early-link slack-link clock-link check-link equiv-link abstract-link \
+    route-top early-top abstract-top slack-top check-top legal-top ir-top equiv-top scan-shift flat-timing check-withdrawn
 ci:
 	scripts/ci.sh $(CI_STEPS)

@@ -184,8 +184,16 @@ $(GATEWAY_BUILD)/grt_report.txt: $(GATEWAY_RESULTS)/5_1_grt.odb $(GATEWAY_FLOW)/
 .PHONY: route-top
 route-top: $(GATEWAY_BUILD)/final.gds $(GATEWAY_BUILD)/route_report.txt
 
+# Every detailed route of the stage writes a DRC report, the incremental ones
+# only when they change wires. Each must be empty unless signoff/pending lists
+# its count.
+GATEWAY_REPORTS := $(GATEWAY_BUILD)/orfs/reports/asap7/c2c_gateway/base
 $(GATEWAY_RESULTS)/5_route.odb: $(GATEWAY_RESULTS)/5_1_grt.odb $(GATEWAY_STAMPS)/route.sum
+	rm -f $(GATEWAY_REPORTS)/5_route*_drc.rpt
 	$(call gateway_timed,$(GATEWAY_ORFS) do-5_2_route,5_2_route)
+	python3 $(GATEWAY_ROOT)/scripts/check_route_drc.py c2c_gateway $(GATEWAY_REPORTS)/5_route_drc.rpt \
+	    $$(find $(GATEWAY_REPORTS) -maxdepth 1 -name '5_route_*_drc.rpt' | sort) \
+	    --pending $(GATEWAY_ROOT)/signoff/pending
 	$(call gateway_timed,$(GATEWAY_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,5_3_fillcell)
 
 $(GATEWAY_RESULTS)/6_final.odb: $(GATEWAY_RESULTS)/5_route.odb

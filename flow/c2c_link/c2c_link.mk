@@ -148,8 +148,12 @@ grt-link: synth-link
 	$(call link_stages,$(LINK_GRT_STAGES))
 
 # The routed block: DEF, GDS, netlist and the extraction of the final report.
+# The detailed route's own DRC report must be empty unless signoff/pending
+# lists its count.
 route-link: synth-link
 	$(call link_stages,$(LINK_ROUTE_STAGES))
+	@python3 $(LINK_ROOT)/scripts/check_route_drc.py c2c_link $(LINK_WORK)/reports/asap7/c2c_link/base/5_route_drc.rpt \
+	    --pending $(LINK_ROOT)/signoff/pending
 	@for f in def gds v spef; do \
 	    cmp -s $(LINK_RESULTS)/6_final.$$f $(LINK_BUILD)/final.$$f || cp $(LINK_RESULTS)/6_final.$$f $(LINK_BUILD)/final.$$f; \
 	done
