@@ -54,7 +54,9 @@ signal                    figure           note
 Both clocks must run for the whole of every reset, since every register has
 a synchronous reset. The resets may be applied in either order or together.
 A reset takes effect 4 cycles of its clock after the pin is sampled, and
-ends 4 cycles after the pin is sampled high. A core reset of one die alone
+ends 4 cycles after the pin is sampled high. The container ports go one
+cycle sooner: ``c2c<k>_tx_valid`` falls, and received containers are
+ignored, from 3 cycles after ``rst_core_n`` is sampled low. A core reset of one die alone
 while the link is up leaves the other die in ``FATAL``. Resetting that die,
 while it is still ``FATAL``, brings the link up again. Both dies may also be
 reset together.
@@ -70,8 +72,11 @@ because a request that arrives while one is open is dropped. Frames for nodes
 later, so further ring stops can follow on ``ring_out``. The block sends its
 own response only after ``ring_in`` has been idle for 8 cycles, so that it
 never meets a frame passing through. A host that sends frames with shorter
-gaps delays the response until the first gap of 8. A response with status 0x01 means the core was in
-reset and the access was not performed.
+gaps delays the response until the first gap of 8. A response with status
+0x01 means that a core reset met the access and it was not performed. Up to
+26 ring cycles after a core reset's effect ends, every access may still be
+refused this way, so the host waits that long after a core reset or repeats
+a refused access.
 
 Pins
 ----

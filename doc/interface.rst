@@ -23,7 +23,9 @@ Conventions
   and never depends combinationally on ``valid``.
 - Resets are active low and synchronous. "In reset" means from the edge that
   samples the reset low up to the edge that samples it high again, plus the
-  internal reset pipeline given in `Resets`_.
+  internal reset pipeline given in `Resets`_. A ring frame that starts in the
+  last cycle of the ring reset's effect is taken. Containers and CHI
+  transfers are taken from the next cycle.
 
 Top-level ports
 ---------------
@@ -212,7 +214,16 @@ further in. Each slice holds up to two flits. In addition:
      - chains 0 to 14 on ``clk_core``, chain 15 on ``clk_ring``
 
 All ``evt_*`` outputs are registered and high for exactly one cycle for each
-event.
+event. ``evt_tx_msg`` is high in the cycle in which its container is on
+``c2c_tx``. For a container on ``c2c_rx`` in cycle 0, ``evt_rx_msg`` and
+``evt_malformed`` pulse in cycle 2 and ``evt_fatal`` in cycle 3, as it does
+for ``ctl_link_up`` low or ``c2c_rx_valid`` low in cycle 0. A message that
+finds its receive queue full is found at the queue write, so its
+``evt_fatal`` comes one cycle later.
+
+At the partition's own ports the outputs are low, and received containers are
+ignored, from the edge that samples ``rst_core_n`` low. They come back one
+cycle after the edge that samples it high.
 
 Flits
 -----
@@ -300,7 +311,9 @@ With h = r + s + p headers:
 - The data granules carry the valid words of the beat, compacted: the j-th
   valid word (counting from word 0) goes to granule 8-N+j/2, in its low half
   for even j and its high half for odd j. N = ceil(n/2) for n valid words, so
-  a full beat takes four granules and ``BE = 0x00`` takes none.
+  a full beat takes four granules and ``BE = 0x00`` takes none. For odd n the
+  high half of the last data granule is zero when sent and is ignored when
+  received.
 - Every granule that is not used is zero when sent and is ignored when
   received.
 
@@ -379,12 +392,15 @@ A container is taken as follows in each state:
 - ``UP``: everything is taken. ``ST`` = ``READY`` is accepted.
 - ``FATAL``: nothing is read.
 
-``evt_malformed`` pulses for every malformed container in ``DOWN`` (where only
-the ``ST``, ``HC``, ``DC`` and reserved bits are checked), ``READY`` and
-``UP``. ``evt_fatal`` pulses once on entry to ``FATAL``.
+``evt_malformed`` pulses for every malformed container in ``DOWN``, ``READY``
+and ``UP``. In ``DOWN`` only ``ST``, ``HC`` < 35, ``DC`` < 6 and bit 15 are
+checked, not h + ``DC`` or N. ``evt_fatal`` pulses once on entry to
+``FATAL``.
 
-In ``FATAL`` the transmit ready of every CHI channel is low and the partition
-sends no message and no return. Flits already in the RX queues are still
+In ``FATAL`` the transmit ready of every CHI channel is low at the
+partition's ports, and the partition sends no message and no return. At the
+top each transmit slice may still take the flits it has room for, two per
+slice. They stay there until the next core reset. Flits already in the RX queues are still
 delivered to the mesh. Flits waiting in the TX queues stay there until the
 next core reset. Recovery needs a core reset of every die that is in ``FATAL``. A
 die in ``DOWN`` or ``READY`` needs none. The dies may be reset together, or one
@@ -437,8 +453,17 @@ In each container the transmitter sends, under credits:
 The order between channels is free: a REQ and an RSP that arrive in the same
 cycle may leave in either order, in one container or in two. Order within a
 channel is kept end to end. The transmitter sends a waiting message in the
-first container that the rules allow once its credit is there. A DAT flit may
-wait two extra cycles after it is taken in, because its data is staged first.
+first container that the rules allow once its credit is there. A header
+taken in on the partition's CHI port in cycle 0 is waiting from cycle 2, and
+a DAT flit from cycle 4, because its data is staged first. A message chosen
+in cycle n is in the container on ``c2c_tx`` in cycle n+2, so on an idle link
+with credits a header leaves in cycle 4 and a DAT flit in cycle 6. At the
+top, add one cycle for each slice.
+
+A partition holds up to ``HDR_DEPTH`` headers of each channel and up to
+max(``HDR_DEPTH``, 8) DAT flits (16 at the chosen depth) between their
+transfer on its CHI port and their selection for a container. Each transmit
+slice at the top holds two more flits of its channel.
 
 Receive side
 ------------
@@ -496,7 +521,10 @@ Inside the block the top's ring master sends the request along a chain of
 nodes (top, ``u_link0`` to ``u_link5``) with byte 0 holding a hop count. Each
 node takes a request whose hop count is zero, and forwards others with the
 count decremented. Each partition is therefore identical and needs no node
-number.
+number. At a partition's ring ports byte 0 of a request carries the hop count
+in bits 3:0, and the response's byte 0 is 0x80. A node passes frames of any
+length and answers without waiting for idle cycles, so only the top's ring
+master may drive it.
 
 Every register lives in the ``clk_core`` domain. A node crosses each access
 into ``clk_core`` with a four-phase request and acknowledge handshake and
@@ -510,6 +538,10 @@ register is ordered by that cycle:
 
 While the core is in reset, or enters reset before the node has seen the
 acknowledge, the response has status 0x01 and the request is not performed.
+The same holds for any core reset between the request's first byte on
+``ring_in`` and the node's acknowledge. A request whose last byte arrives up
+to 26 ``clk_ring`` cycles after the core reset's effect ends may also be
+answered 0x01, and is then not performed.
 A read whose acknowledge the node saw before the reset may complete with
 status 0x00 and the value read before the reset. A write whose acknowledge
 the node saw was performed, and the reset may then have cleared it.
@@ -531,7 +563,9 @@ Link registers (nodes 1 to 6)
      - 0
      - 1:0 state (0 ``DOWN``, 1 ``READY``, 2 ``UP``, 3 ``FATAL``),
        2 ``ctl_link_up``, 3 ``ctl_enable``, 4 fatal by link loss,
-       5 fatal by malformed container, 6 fatal by credit overflow
+       5 fatal by malformed container, 6 fatal by credit overflow. Bits 4
+       to 6 are set for every cause present in the cycle that enters
+       ``FATAL``.
    * - 0x01
      - ``TX_CREDITS``
      - RO
@@ -564,7 +598,8 @@ Top registers (node 0)
      - ``LINK_ENABLE``
      - RW
      - 0x3F
-     - bit k drives ``ctl_enable`` of link k
+     - bit k drives ``ctl_enable`` of link k. Bits 31:6 read as zero and
+       ignore writes.
    * - 0x02
      - ``LINK_FATAL``
      - RO
@@ -574,7 +609,7 @@ Top registers (node 0)
      - ``MALFORMED_COUNT`` of link k
      - RW
      - 0
-     - malformed containers received, saturating at 0xFFFFFFFF
+     - malformed containers received
    * - 0x11 + 4k
      - ``FATAL_COUNT`` of link k
      - RW
@@ -591,7 +626,7 @@ Top registers (node 0)
      - 0
      - containers accepted with a message
 
-A read of an address that no table lists answers 0x02 and a write to it or to
+Every counter saturates at 0xFFFFFFFF. A read of an address that no table lists answers 0x02 and a write to it or to
 an RO register changes nothing and answers 0x02.
 
 Resets
@@ -627,7 +662,11 @@ it.
 At the top, ``rst_core_n`` reaches the registers 4 ``clk_core`` cycles after
 it is sampled (two synchronizer stages and two tree stages, the last one
 inside the partition), and ``rst_ring_n`` reaches them 4 ``clk_ring`` cycles
-after it is sampled.
+after it is sampled. The container ports go one cycle sooner, because each
+partition stops them on its incoming reset stage: ``c2c<k>_tx_valid`` falls,
+and received containers are ignored, from 3 cycles after ``rst_core_n`` is
+sampled low. Every other port follows at 4 cycles, and every port comes back
+4 cycles after the pin is sampled high.
 
 Memories
 --------

@@ -361,7 +361,14 @@ interface specification, section Resets.
 A core reset alone empties the queues, zeroes the credits, takes the links to
 ``DOWN`` and clears the counters and the top registers. The core's in-reset
 level is synchronized into ``clk_ring`` at each ring node. While it is set,
-the node answers with status 0x01 and performs nothing. A ring reset alone
+the node answers with status 0x01 and performs nothing. A request reaches
+its node up to 18 ring cycles after its first byte reaches the block, through
+the ring master's six-byte delay line and one stage for each node ahead, and
+a minimum core reset lasts under five ring cycles, so it can end before the
+request arrives. Each node therefore also answers 0x01 for a request that
+completes within 23 ring cycles of its last in-reset sample. With the two
+synchronizer edges, a request may be refused up to 26 ring cycles after the
+reset's effect ends, and none that overlaps a core reset is performed. A ring reset alone
 clears the ring's own registers and ends an access in flight without a
 response. It leaves traffic and every core-domain register unchanged, because
 all configuration that the core uses lives in core-domain registers written
