@@ -23,7 +23,11 @@ On transmit, ``tx_ingress`` takes the four CHI channels (REQ, SNP, RSP and
 DAT) on valid/ready from the top's slices. Headers go into one queue per
 channel of ``HDR_DEPTH`` entries. DAT payload is compacted to its valid
 32-bit words on the way in and written to the TX data queue (128 x 256 bits),
-and the DAT header keeps the payload's queue index. Each cycle ``tx_packer``
+and the DAT header keeps the payload's queue index in a queue of its own.
+That queue has max(``HDR_DEPTH``, 8) entries, because each DAT flit holds
+its entry for six cycles and fewer than six entries would cost rate at a
+depth of 4. At most that many payloads (16 at the chosen depth) wait in the
+data queue's 128 rows. Each cycle ``tx_packer``
 picks up to four headers and at most one data message under the link credits
 and builds one container.
 
