@@ -121,7 +121,7 @@ signoff-top: signoff-link
 
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= kit bench-link bench-top xcheck dat-rate coverage-link coverage-top mutants-link mutants-top \
-    route-link early-link slack-link clock-link check-link equiv-link abstract-link \
-    route-top early-top abstract-top slack-top check-top legal-top ir-top equiv-top scan-shift flat-timing check-withdrawn
+    route-link early-link:background slack-link clock-link check-link equiv-link abstract-link \
+    route-top early-top:background abstract-top slack-top check-top legal-top ir-top equiv-top scan-shift flat-timing check-withdrawn
 ci:
 	scripts/ci.sh $(CI_STEPS)
