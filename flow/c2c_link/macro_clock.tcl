@@ -91,10 +91,15 @@ foreach side {west east} {
             set inner_edge [expr {min($inner_edge, [$box xMin])}]
         }
     }
-    set x [expr {$side eq "west" ? $inner_edge + 3 * $margin : $inner_edge - 3 * $margin - $buffer_width}]
-    set y [expr {($low + $high) / 2}]
-
     # column driver
+    # Like the buffers beside the macros, it stands clear of the row ends at
+    # the macro halo, three strap pitches in, past the second bank's buffers.
+    # Three microns from the halo it read 1.04% of supply drop at sign-off,
+    # with new hold buffers on the macro inputs beside it.
+    set pitch [ord::microns_to_dbu 5.4]
+    set offset [expr {2 * $margin + 3 * $pitch}]
+    set x [expr {$side eq "west" ? $inner_edge + $offset : $inner_edge - $offset - $buffer_width}]
+    set y [expr {($low + $high) / 2}]
     set column_net [odb::dbNet_create $block clk_core_macro_$side]
     $column_net setSigType CLOCK
     clock_buffer BUFx16f_ASAP7_75t_L clkbuf_macro_$side $root_net $column_net $x $y
@@ -111,7 +116,6 @@ foreach side {west east} {
         # drop at sign-off. Each buffer stands one or, for the second bank of
         # a slice, whose clock pins share the row, two strap pitches in.
         set pin_row [$pin_box yMin]
-        set pitch [ord::microns_to_dbu 5.4]
         set offset [expr {[info exists taken($side,$pin_row)] ? 2 * $margin + 2 * $pitch : 2 * $margin + $pitch}]
         set taken($side,$pin_row) 1
         set macro_x [expr {$side eq "west" ? $inner_edge + $offset : $inner_edge - $offset - $buffer_width}]
