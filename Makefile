@@ -37,10 +37,15 @@ mutants-top:
 
 early: early-link early-top
 
-early-link: place-link
+# The early runs read the placed DEF that place-link or place-top wrote, and
+# make nothing themselves, because CI runs them beside the later steps, whose
+# stage stamps they would otherwise rewrite.
+early-link:
+	@test -f build/c2c_link/placed.def || { echo "early-link: no build/c2c_link/placed.def (make place-link)"; exit 1; }
 	$(SIGNOFF) run signoff/c2c_link.toml --early build/c2c_link/placed.def --out $(BUILD)/signoff/early_link
 
-early-top: place-top
+early-top:
+	@test -f build/c2c_gateway/placed.def || { echo "early-top: no build/c2c_gateway/placed.def (make place-top)"; exit 1; }
 	$(SIGNOFF) run signoff/c2c_gateway.toml --early build/c2c_gateway/placed.def --out $(BUILD)/signoff/early_top
 
 # PROJECT CHECKS
@@ -121,7 +126,7 @@ signoff-top: signoff-link
 
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= kit bench-link bench-top xcheck dat-rate coverage-link coverage-top mutants-link mutants-top \
-    route-link early-link:background slack-link clock-link check-link equiv-link abstract-link \
-    route-top early-top:background abstract-top slack-top check-top legal-top ir-top equiv-top scan-shift flat-timing check-withdrawn
+    route-link place-link early-link:background slack-link clock-link check-link equiv-link abstract-link \
+    route-top place-top early-top:background abstract-top slack-top check-top legal-top ir-top equiv-top scan-shift flat-timing check-withdrawn
 ci:
 	scripts/ci.sh $(CI_STEPS)
