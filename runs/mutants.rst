@@ -19,12 +19,20 @@ Results
      - left
    * - partition
      - 28 of 30 and 18 of 20 caught (149 s)
-     - 29 of 30 and 19 of 20 caught (190 s)
-     - ``credit_ctrl.v:91``, ``tx_packer.v:407``, both equivalent
+     - 28 of 30 and 19 of 20 caught (240 s)
+     - ``credit_ctrl.v:91``, ``tx_header_queue.v:43``, ``tx_packer.v:408``,
+       all equivalent
    * - top
      - 27 of 30 and 20 of 20 caught (1032 s)
      - 30 of 30 and 20 of 20 caught (618 s)
      - none
+
+The partition's last run followed the RTL change to the ring node's refusal
+of accesses that a core reset met and to the depth of the DAT header queue.
+Before it the partition gave 29 of 30 and 19 of 20 (190 s). The change moved
+``tx_packer.v:407`` to line 408, and the new draw took
+``tx_header_queue.v:43``, which survived and is equivalent. The top gave
+30 of 30 and 20 of 20 on the same RTL, in the CI run of commit ``0ad698b``.
 
 The top's figures come from runs of
 ``signoff run signoff/c2c_gateway.toml --only mutants``, the first before the
@@ -127,7 +135,55 @@ mesh rates and entries to ``UP`` with and without ``READY``, found at most 1
 REQ or SNP credit and at most 3 RSP credits while two or more headers of the
 channel waited.
 
-``tx_packer.v:407``, the clock-gate enable of granule 1 stuck at 1. It is
+``tx_header_queue.v:43``, bit 1 of the constant in ``candidate > 5'd2``
+inverted in the level update of the SNP transmit queue. The mutated term is the
+one for a pop of two headers, which then sets level bit 2 ("at least three
+headers") when one or two headers remain. It is equivalent. Only the select
+reads that bit, and it takes a third SNP header only with three credits,
+counting the return in the container at hand. A pop of two always leaves the
+SNP counter at 0, so in the next cycle SNP has at most one credit and the
+select takes the same headers with either value of the bit. The pops, and with
+them every other register, stay equal, and the next update rewrites the bit
+from the same count.
+
+The counter is 0 after a pop of two because SNP never holds two credits while
+two of its headers wait. It enters ``UP`` with at most the credit counted on
+entry, and the three facts given for ``credit_ctrl.v:91`` keep the bound:
+
+- REQ never holds two credits while two of its headers wait, by the same
+  argument without the room. It takes at most two headers in a container, so
+  SNP always has room for one, even beside a full data beat.
+- A select that takes no SNP header while SNP has a credit therefore found its
+  queue empty, and it leaves at most the one header written in that cycle.
+- A select that takes SNP headers and leaves two credits and two headers
+  started from two credits and two headers, because a container returns at
+  most one credit and a queue gains at most one header a cycle.
+
+A pop of two therefore starts from at most one credit and one return, and
+spends both. We checked this three ways:
+
+- A probe in a debug build (not part of the bench) found 4 SNP pops of two in
+  the twelve runs, all in the header bursts of the credits run and all leaving
+  three or more headers, so the bench never makes the mutated term differ.
+- A debug test queued one to five SNP headers while the far die was held in
+  ``DOWN``, entered ``UP`` with and without ``READY`` and withheld grants at
+  random, over 4000 rounds in four seeds. The probe counted 1817 pops of two,
+  529 of them leaving one or two headers, and at most one SNP credit, return
+  included, in the cycle after each. With the mutant in a scratch copy of the
+  RTL, level bit 2 was wrong in those 529 cycles, and the CHI valid and ready
+  outputs, the events and the containers matched the design's cycle for cycle.
+- A model check of the transmit control (link state, credits, the three TX
+  queues and the select, with every other input free) proves both bounds, the
+  empty counter after a pop of two, and that wherever the mutant's bit differs
+  the select cannot take a third SNP header. Its cover reaches such a cycle
+  four cycles after reset. With the same term moved to a pop of one, the check
+  fails eight cycles after reset, as it should, because a queue left with one
+  header can then hold many credits.
+
+The argument holds for any input at the partition's ports, so it holds at the
+top as well.
+
+``tx_packer.v:408``, the clock-gate enable of granule 1 stuck at 1. It is
 equivalent. Granule 1 of the assembled container is nonzero only when a
 select bit of granule 1 is set, and then ``used[1]`` is set too. No DAT
 header or data lands in granule 1, because the header sits in granule 7-N with
