@@ -100,12 +100,12 @@ slack-top: route-top
 
 # Static IR drop of the top's grid from M6 up, with each link's current spread
 # over its supply pins and each pin solved on its own. The grid is held to the
-# top's 2.0% and the worst link pin plus the partition's own worst drop (0.92%
-# in its whole sign-off run on the layout of commit c27151a) to 3.0%. Sign-off
+# top's 2.0% and the worst link pin plus the partition's own worst drop (0.81%
+# in its whole sign-off run on the layout of commit dc242cb) to 3.0%. Sign-off
 # reports one voltage for all pins of a link, and this check gives the drop at
 # the far pins. Exit 1 is a miss, which counts as open while signoff/pending
 # lists c2c_gateway:ir.
-IR_BLOCK_DROP_PCT ?= 0.92
+IR_BLOCK_DROP_PCT ?= 0.81
 .PHONY: ir-top
 ir-top: route-top
 	@python3 scripts/power/ir_grid.py --def build/c2c_gateway/final.def --lef build/c2c_link/abstract/c2c_link.lef \

@@ -961,9 +961,13 @@ commit       change                                      reason
                                                          missed by 45 to 113 ps at every link
 ``46a8c66``  a second slice at the port on each          the same report: the CHI port legs of
              transmit channel of links 0 and 1           links 0 and 1 missed by up to 140 ps
+``56d84ed``  each ring node refuses a request that       failing test ``resetsweep``: accesses that
+             completes within 23 ring cycles of its      a minimum core reset met were performed
+             last in-reset sample, and its in-reset      after it, or read as 0x00 with cleared
+             synchronizer resets to running              data
+``56d84ed``  the DAT header queue has                    failing DAT rate bench: two beats in
+             max(``HDR_DEPTH``, 8) entries               three at ``HDR_DEPTH`` 4
 ===========  ==========================================  ==========================================
-
-The partition's RTL is unchanged since the freeze.
 
 The outlines are frozen with the RTL:
 
@@ -972,10 +976,10 @@ level        die                  core                            utilization
 ===========  ===================  ==============================  =======================
 c2c_link     172 x 137.16 um      (0.54, 2.16) to (171.45,        63% at the start,
                                   136.62), 170.91 x 134.46 um     75.8% routed
-c2c_gateway  L of 1,092 x 347.22  the die                         10.6% of the area
+c2c_gateway  L of 1,092 x 347.22  the die                         10.4% of the area
              um, notch 491.4 x                                    outside the links,
              173.61 um from                                       routed (layout of
-             x = 600.588 um                                       commit ``644b612``)
+             x = 600.588 um                                       commit ``0ad698b``)
 ===========  ===================  ==============================  =======================
 
 The macros are clocked early on a branch of their own from the partition's
