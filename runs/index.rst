@@ -83,6 +83,17 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 71    c2c_gateway  M7 = 644b612: M6, link 0 rx 15%     +2.3        0          +10.1     45        notch
 72    c2c_gateway  M8: M6, link 0 rx 12%               -2.7        -2.7       +10.1     487       notch
 73    c2c_gateway  whole sign-off on run 71 (OPEN)     +2.9        0          +8.3                0        15,730 um2
+74    c2c_link     routed, layout A, RTL fix, derates  +6.6        0          +3.5                0        
+75    c2c_link     whole sign-off on run 74 (FAIL)     +9.8        0          +2.9                0        13,607 um2
+76    c2c_gateway  routed on run 74's views            +0.2        0          +2.6      95        notch    
+77    c2c_link     routed, layout B = dc242cb          +18.2       0          +3.9                0        
+78    c2c_link     whole sign-off on run 77 (FAIL)     +20.2       0          +3.8                0        13,618 um2
+79    c2c_gateway  routed on run 77's views, 0ad698b   +1.3        0          +10.2     57        notch    
+80    c2c_gateway  whole sign-off on run 79 (FAIL)     -3.2        -11.9      +9.7                0        15,565 um2
+81    c2c_gateway  trial: SLVT capture flops, 8 ps     +1.8        0          +5.0      57        notch    
+82    c2c_gateway  sign-off slack, electrical, run 81  -3.5        -11.9      +4.4                               
+83    c2c_gateway  trial: skew guard 5 ps, no leaf                                                               
+84    c2c_link     whole sign-off on run 77 (PASS)     +20.2       0          +3.8                0        13,618 um2
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
@@ -101,7 +112,12 @@ Runs 47 to 63 are of 2026-12-25. Rows 49, 51, 53, 56, 58, 59, 61, 62 and 63
 are sign-off's figures, run 63 from commit ``7216db4`` with the new reset
 check in the top's bench, and run 60's are the flow's route report (record Top
 setup closure, section Hold buffers off near-critical paths).
-Runs 64 to 73 are of 2026-12-25 too. Run 64 stopped on the placement check's
+Runs 74 to 84 are of 2026-12-26, on the repaired RTL with the macro's check
+derates (record Ring reset window, DAT rate and macro check derates); rows
+75, 78, 80, 82 and 84 are sign-off's figures. Run 76's route step stopped on
+the router DRC gate before the markers were listed, and runs 81 and 83 were
+trials at closing the top's setup, none kept (section Top setup of that
+record). Runs 64 to 73 are of 2026-12-25 too. Run 64 stopped on the placement check's
 range check again (1225 against 763). Runs 65 to 72 are the flow's route
 reports of the trials M1 to M8, which give each output a second budget
 against a register on the mesh side (record Top setup closure, section
@@ -114,4 +130,5 @@ Records: `HDR_DEPTH and the first synthesis <depth.rst>`_,
 `Coverage <coverage.rst>`_, `Partition clock tree and routing <link_route.rst>`_,
 `V1 corner spacing <drc.rst>`_, `Static IR drop <ir.rst>`_,
 `Top clock tree and routing <top_route.rst>`_, `Top setup closure <top_closure.rst>`_,
-`Equivalence of the routed top <equiv.rst>`_, `Sign-off runs <signoff.rst>`_.
+`Equivalence of the routed top <equiv.rst>`_, `Sign-off runs <signoff.rst>`_,
+`Ring reset window, DAT rate and macro check derates <repairs.rst>`_.
