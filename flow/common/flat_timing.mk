@@ -45,6 +45,12 @@ FLAT_TOP_SPEF ?= $(FLAT_ROOT)/build/c2c_gateway/final.spef
 FLAT_LINK_SPEF ?= $(FLAT_ROOT)/build/c2c_link/final.spef
 endif
 FLAT_CLOCKS ?= propagated
+
+# Only the flows' routed results are held to signoff/pending; the other
+# sources are for looking.
+ifeq ($(FLAT_FROM),flow)
+FLAT_GATE ?= --pending $(FLAT_ROOT)/signoff/pending --level c2c_gateway
+endif
 FLAT_PARASITICS ?= extracted
 
 # PLACED VIEWS
@@ -95,4 +101,5 @@ flat-timing: $(FLAT_RUNS:%=flat-timing-run-%)
 	python3 $(FLAT_SCRIPTS)/summarize.py --parasitics '$(FLAT_PARASITICS)' --clocks $(FLAT_CLOCKS) \
 	    --partitions $(FLAT_PARTITIONS) --paths $(FLAT_PATHS) --accept $(FLAT_ACCEPTED_WARNINGS) \
 	    --signoff c2c_gateway=$(FLAT_SIGNOFF_TOP) --signoff c2c_link=$(FLAT_SIGNOFF_LINK) \
+	    $(FLAT_GATE) \
 	    --summary $(FLAT_BUILD)/summary.txt $(addprefix $(FLAT_BUILD)/,$(FLAT_RUNS))

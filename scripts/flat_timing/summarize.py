@@ -173,6 +173,53 @@ def signoff_figures(path):
     return {key: value for key, value in figures.items() if isinstance(value, (int, float))}
 
 
+# SLACK GATE
+# A negative worst slack stands only where signoff/pending has the row
+# flat_LEVEL_CHECK and the first figure in ps that the row states is the
+# worst slack of the check, to one decimal, as "-19.0 ps": a new or larger
+# miss fails until the row is updated. A row for a check that misses nowhere fails too, so that it is
+# taken out once the miss is closed.
+def listed_figure(row):
+    match = re.search(r"(-?[0-9][0-9,]*\.[0-9]) ps\b", row)
+    return None if match is None else match.group(1).replace(",", "") + " ps"
+
+
+def gate(runs, pending, level):
+    rows = {}
+    for line in pending.read_text().splitlines():
+        key = line.split(None, 1)[0] if line.strip() else ""
+        if key.startswith(f"flat_{level}_"):
+            rows[key[len(f"flat_{level}_"):]] = line
+    worst = {}
+    where = {}
+    for run in runs:
+        for check, (value, _, failing) in run["checks"].items():
+            if check not in worst or value < worst[check]:
+                worst[check] = value
+                where[check] = (run["mode"], run["corner"], failing)
+    verdicts = []
+    failures = []
+    for check in sorted(set(worst) | set(rows)):
+        key = f"flat_{level}_{check}"
+        if check not in worst:
+            failures.append(f"{key} is listed in {pending} but no run times {check}")
+            continue
+        mode, corner, failing = where[check]
+        figure = f"{worst[check]:.1f} ps"
+        if worst[check] >= 0:
+            if check in rows:
+                failures.append(f"{key}: {check} meets ({figure} worst) but {pending} still lists it: remove the row")
+            else:
+                verdicts.append(f"PASS {key}: worst {check} slack {figure} ({mode} {corner})")
+        elif check in rows and listed_figure(rows[check]) == figure:
+            verdicts.append(f"OPEN {key}: worst {check} slack {figure} ({mode} {corner}, {failing} ends), "
+                            f"listed in {pending}")
+        else:
+            failures.append(f"{key}: worst {check} slack {figure} ({mode} {corner}, {failing} ends), "
+                            f"{'listed with another figure' if check in rows else 'not listed'} in {pending}")
+    return verdicts, failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", type=Path)
@@ -184,6 +231,8 @@ def main():
     parser.add_argument("--signoff", action="append", default=[])
     parser.add_argument("--paths", type=int, default=10)
     parser.add_argument("--summary", type=Path, required=True)
+    parser.add_argument("--pending", type=Path)
+    parser.add_argument("--level", default="c2c_gateway")
     options = parser.parse_args()
 
     runs = []
@@ -256,6 +305,18 @@ def main():
             else:
                 verdict = json.loads(Path(path).read_text()).get("verdict", "unknown")
                 lines.append(f"The sign-off of {level} at {path} ended {verdict}.")
+
+    if options.pending is None:
+        lines.append("")
+        lines.append("No slack gate: these layouts are not the flows' routed results.")
+    elif runs and len(runs) == len(options.runs):
+        if not options.pending.is_file():
+            failures.append(f"cannot read {options.pending}")
+        else:
+            verdicts, misses = gate(runs, options.pending, options.level)
+            lines.append("")
+            lines.extend(verdicts)
+            failures.extend(misses)
 
     if failures:
         lines.append("")
