@@ -976,10 +976,10 @@ level        die                  core                            utilization
 ===========  ===================  ==============================  =======================
 c2c_link     172 x 137.16 um      (0.54, 2.16) to (171.45,        63% at the start,
                                   136.62), 170.91 x 134.46 um     75.8% routed
-c2c_gateway  L of 1,092 x 347.22  the die                         10.4% of the area
+c2c_gateway  L of 1,092 x 347.22  the die                         10.2% of the area
              um, notch 491.4 x                                    outside the links,
              173.61 um from                                       routed (layout of
-             x = 600.588 um                                       commit ``0ad698b``)
+             x = 600.588 um                                       commit ``73baa19``)
 ===========  ===================  ==============================  =======================
 
 The macros are clocked early on a branch of their own from the partition's

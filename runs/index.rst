@@ -94,6 +94,16 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 82    c2c_gateway  sign-off slack, electrical, run 81  -3.5        -11.9      +4.4                               
 83    c2c_gateway  trial: skew guard 5 ps, no leaf                                                               
 84    c2c_link     whole sign-off on run 77 (PASS)     +20.2       0          +3.8                0        13,618 um2
+85    c2c_gateway  trial 1: input ECO at 25 ps         +1.2        0          +7.6      57        notch    
+86    c2c_gateway  sign-off slack on run 85            +4.9        0          +3.9                               
+87    c2c_gateway  trial 2: one-load buffers only      +3.1        0          +7.5      57        notch    
+88    c2c_gateway  sign-off slack on run 87            +5.5        0          +4.6                               
+89    c2c_gateway  trial 3: SLVT twins, kept           +3.1        0          +7.5      57        notch    
+90    c2c_gateway  sign-off slack on run 89            +5.5        0          +4.6                               
+91    c2c_gateway  trial 4: capture flops SLVT too     +3.1        0          +7.5      57        notch    
+92    c2c_gateway  trial 5: inputs late in repair      +3.3        0          +5.9      57        notch    
+93    c2c_gateway  routed, 73baa19 (run 89's DEF)      +3.1        0          +7.5      57        notch    
+94    c2c_gateway  whole sign-off on run 93 (OPEN)     +5.5        0          +4.6                0        15,216 um2
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
@@ -117,7 +127,12 @@ derates (record Ring reset window, DAT rate and macro check derates); rows
 75, 78, 80, 82 and 84 are sign-off's figures. Run 76's route step stopped on
 the router DRC gate before the markers were listed, and runs 81 and 83 were
 trials at closing the top's setup, none kept (section Top setup of that
-record). Runs 64 to 73 are of 2026-12-25 too. Run 64 stopped on the placement check's
+record). Runs 85 to 94 are of 2026-12-26 as well, on the global route of
+``0ad698b``: runs 85, 87, 89, 91 and 92 are the flow's route reports of
+trials of the route ECO on the top's input paths, rows 86, 88, 90 and 94 are
+sign-off's, and run 93 is the layout of commit ``73baa19``, whose DEF is run
+89's byte for byte (record Hold buffers on the top's input paths, where
+each trial's flat timing stands too). Runs 64 to 73 are of 2026-12-25 too. Run 64 stopped on the placement check's
 range check again (1225 against 763). Runs 65 to 72 are the flow's route
 reports of the trials M1 to M8, which give each output a second budget
 against a register on the mesh side (record Top setup closure, section
@@ -131,4 +146,5 @@ Records: `HDR_DEPTH and the first synthesis <depth.rst>`_,
 `V1 corner spacing <drc.rst>`_, `Static IR drop <ir.rst>`_,
 `Top clock tree and routing <top_route.rst>`_, `Top setup closure <top_closure.rst>`_,
 `Equivalence of the routed top <equiv.rst>`_, `Sign-off runs <signoff.rst>`_,
-`Ring reset window, DAT rate and macro check derates <repairs.rst>`_.
+`Ring reset window, DAT rate and macro check derates <repairs.rst>`_,
+`Hold buffers on the top's input paths <input_paths.rst>`_.

@@ -59,6 +59,63 @@ below) wrote the new figures to runs/signoff.csv and gave SIGNOFF PASS:
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS c2c_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Top, whole run on 8842a08
+-------------------------
+
+``signoff run signoff/c2c_gateway.toml --record -j 7`` from commit
+``8842a08`` on the routed top of commit ``73baa19``, with the route ECO on
+the top's input paths (record Hold buffers on the top's input paths),
+2026-12-26, 11:58 to 14:33, pinned to 7 cores beside a CI run of
+``8842a08`` (29 steps passed in 64 minutes), which rebuilt the top's and
+the partition's DEFs byte for byte. The partition is unchanged, and the
+levels check read its PASS run on layout B. Excerpt, with the notes and the
+pending text of the open item cut:
+
+::
+
+    OPEN  placement    3 of 4 items passed, 398 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log
+    PASS  electrical   13 of 13 items passed, 731 s
+    PASS  slack        36 of 36 items passed, 737 s
+    PASS  ir           2 of 2 items passed, 2792 s
+    PASS  mutants      2 of 2 items passed, 5650 s
+    PASS  clocks       16 of 16 items passed, 7581 s
+    PASS  routing      6 of 6 items passed, 7680 s
+    PASS  lvs          7 of 7 items passed, 8336 s
+    PASS  drc          3 of 3 items passed, 8917 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN c2c_gateway (not signed off): 28 passed; open: placement; not applicable: frozen, antenna, rebuilt, faults, record
+
+legal.log ends on ``vector::_M_range_check: __n (which is 1212) >=
+this->size() (which is 763)``, as on ``0ad698b``. Against the run on
+``0ad698b``:
+
+=====================================  ==============  ==============
+figure                                 ``0ad698b``     ``73baa19``
+=====================================  ==============  ==============
+setup, func, SS / TT / FF (ps)         -3.2 / +80.1    +5.5 / +80.9
+                                       / +115.8        / +115.3
+output setup, func, SS (ps)            \-              +74.7
+setup, scan, SS / TT / FF (ps)         +4111.1 /       +4030.5 /
+                                       +4281.8 /       +4278.6 /
+                                       +4385.0         +4384.4
+hold, func and scan, SS / TT / FF      +24.6 / +16.6   +17.8 / +11.6
+(ps)                                   / +9.7          / +4.6
+port registers from the mean, SS (ps)  22.2            22.3 (at most
+                                                       34.5)
+static IR drop, VDD / VSS              0.90% / 0.71%   0.88% / 0.68%
+power (mW)                             1356.0          1354.5
+cell area (um2)                        15,565          15,216
+=====================================  ==============  ==============
+
+The worst setup end at SS is ``chi2_rx_snp_ready`` into
+``u_slice2_rx_snp.main_valid``, and the worst hold end at FF is
+``chi5_tx_dat_flit[112]`` into ``u_slice5_tx_dat.main_data_n[112]``, an
+input leg that lost its hold buffers to the ECO; before it, the worst hold
+ends were scan shifts between skid entries (+9.7 ps). runs/signoff.csv holds
+this run's figures.
+
 Top, whole run on 0ad698b
 -------------------------
 
