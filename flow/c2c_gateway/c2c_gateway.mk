@@ -13,7 +13,11 @@ GATEWAY_CPUS ?= 4-7
 # The partition's abstract: LEF and one Liberty view a corner.
 LINK_ABSTRACT_DIR ?= $(GATEWAY_ROOT)/build/c2c_link/abstract
 
-GATEWAY_ORFS = LINK_ABSTRACT_DIR=$(LINK_ABSTRACT_DIR) taskset -c $(GATEWAY_CPUS) \
+# Leaves that the routed skew step clocks later for flat timing
+# (route_skew.tcl, section Flat timing's plan); empty leaves the pass out.
+GATEWAY_SKEW_PLAN ?= $(GATEWAY_ROOT)/$(GATEWAY_FLOW)/flat_skew.tsv
+
+GATEWAY_ORFS = LINK_ABSTRACT_DIR=$(LINK_ABSTRACT_DIR) GATEWAY_SKEW_PLAN=$(GATEWAY_SKEW_PLAN) taskset -c $(GATEWAY_CPUS) \
     $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(GATEWAY_ROOT)/$(GATEWAY_FLOW)/config.mk
 
@@ -53,7 +57,7 @@ GATEWAY_GRT_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_SCAN_SDC) $(GATEWAY_FLOW
     $(GATEWAY_ROOT)/tools/hooks/top_repair_reach.tcl
 GATEWAY_ROUTE_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/route_gate.tcl $(GATEWAY_ROOT)/tools/hooks/top_detail_route.tcl \
     $(GATEWAY_FLOW)/timing_modes.tcl $(GATEWAY_FLOW)/mesh_budgets.tcl $(GATEWAY_ROOT)/tools/hooks/top_routed_extract.tcl \
-    $(GATEWAY_FLOW)/route_repair.tcl $(GATEWAY_FLOW)/route_skew.tcl $(GATEWAY_FLOW)/route_eco.tcl \
+    $(GATEWAY_FLOW)/route_repair.tcl $(GATEWAY_FLOW)/route_skew.tcl $(GATEWAY_FLOW)/route_eco.tcl $(GATEWAY_FLOW)/route_plan.tcl $(GATEWAY_SKEW_PLAN) \
     $(GATEWAY_ROOT)/tools/hooks/top_routed_repair.tcl \
     $(GATEWAY_ROOT)/tools/hooks/top_routed_finish.tcl
 GATEWAY_FINAL_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_ROOT)/build/c2c_link/final.gds

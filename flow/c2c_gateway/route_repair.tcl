@@ -67,6 +67,15 @@ source $::env(GATEWAY_ROOT)/tools/hooks/top_routed_finish.tcl
 
 source $::env(GATEWAY_FLOW_DIR)/route_eco.tcl
 
+# FLAT TIMING'S PLAN
+# Registers that flat timing of the layout without this step reads short of
+# setup on input paths are clocked later (route_plan.tcl). GATEWAY_SKEW_PLAN
+# empty leaves the step out, as for making the plan.
+if {$::env(GATEWAY_SKEW_PLAN) ne ""} {
+    set skew_plan $::env(GATEWAY_SKEW_PLAN)
+    source $::env(GATEWAY_FLOW_DIR)/route_plan.tcl
+}
+
 set slvt_count 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {

@@ -80,10 +80,10 @@ flat_checks_SS := setup hold
 flat_checks_FF := hold
 
 .PHONY: flat-timing $(FLAT_RUNS:%=flat-timing-run-%)
-flat-timing-run-%: mode = $(word 1,$(subst -, ,$*))
-flat-timing-run-%: corner = $(word 2,$(subst -, ,$*))
-$(FLAT_RUNS:%=flat-timing-run-%): flat-timing-run-%: $(FLAT_INPUTS)
-	@run=$(FLAT_BUILD)/$*; rm -rf $$run; mkdir -p $$run; \
+flat-timing-run-% flat-plan-run-%: mode = $(word 1,$(subst -, ,$*))
+flat-timing-run-% flat-plan-run-%: corner = $(word 2,$(subst -, ,$*))
+# One session: run folder, script to run after the checks.
+flat_run = run=$(1); rm -rf $$run; mkdir -p $$run; \
 	for file in $(FLAT_TOP_NETLIST) $(FLAT_LINK_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LINK_SPEF); do \
 	    [ -f $$file ] || { echo "flat timing $*: no file $$file"; exit 1; }; \
 	done; \
@@ -92,9 +92,12 @@ $(FLAT_RUNS:%=flat-timing-run-%): flat-timing-run-%: $(FLAT_INPUTS)
 	FLAT_NETLISTS='$(FLAT_TOP_NETLIST) $(FLAT_LINK_NETLIST)' FLAT_TOP=c2c_gateway FLAT_PARTITIONS='$(FLAT_PARTITIONS)' \
 	FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' FLAT_PARTITION_SPEF='$(FLAT_LINK_SPEF)' \
 	FLAT_SDC=$(FLAT_ROOT)/constraints/c2c_gateway_$(mode).sdc FLAT_PATHS=$(FLAT_PATH_SEARCH) \
-	FLAT_REPORT=$$run/report.txt FLAT_PATH_REPORT=$$run/paths.rpt \
+	FLAT_REPORT=$$run/report.txt FLAT_PATH_REPORT=$$run/paths.rpt FLAT_AFTER='$(2)' FLAT_PLAN_OUT=$$run/plan.tsv \
 	    $(FLAT_TIMER) $(FLAT_SCRIPTS)/flat_timing.tcl > $$run/timer.log 2>&1 \
 	    || { tail -20 $$run/timer.log; echo "flat timing $*: the timer failed"; exit 1; }
+
+$(FLAT_RUNS:%=flat-timing-run-%): flat-timing-run-%: $(FLAT_INPUTS)
+	@$(call flat_run,$(FLAT_BUILD)/$*,)
 
 # SUMMARY
 flat-timing: $(FLAT_RUNS:%=flat-timing-run-%)
@@ -103,3 +106,21 @@ flat-timing: $(FLAT_RUNS:%=flat-timing-run-%)
 	    --signoff c2c_gateway=$(FLAT_SIGNOFF_TOP) --signoff c2c_link=$(FLAT_SIGNOFF_LINK) \
 	    $(FLAT_GATE) \
 	    --summary $(FLAT_BUILD)/summary.txt $(addprefix $(FLAT_BUILD)/,$(FLAT_RUNS))
+
+# SKEW PLAN
+# The top's routed skew step clocks later the leaves that flat timing asks
+# for (flow/c2c_gateway/route_skew.tcl, section Flat timing's plan). The
+# plan is made from flat timing of a layout routed without it:
+#   make route-top GATEWAY_SKEW_PLAN= && make flat-skew-plan
+# and written over flow/c2c_gateway/flat_skew.tsv, which is committed.
+FLAT_SKEW_TARGET ?= 3
+FLAT_SKEW_PLAN ?= $(FLAT_ROOT)/flow/c2c_gateway/flat_skew.tsv
+FLAT_PLAN_RUNS := func-SS func-FF scan-FF
+.PHONY: flat-skew-plan $(FLAT_PLAN_RUNS:%=flat-plan-run-%)
+$(FLAT_PLAN_RUNS:%=flat-plan-run-%): flat-plan-run-%: $(FLAT_INPUTS)
+	@$(call flat_run,$(FLAT_BUILD)/plan-$*,$(FLAT_SCRIPTS)/skew_plan.tcl)
+
+flat-skew-plan: $(FLAT_PLAN_RUNS:%=flat-plan-run-%)
+	python3 $(FLAT_SCRIPTS)/skew_plan.py --target $(FLAT_SKEW_TARGET) --setup $(FLAT_BUILD)/plan-func-SS/plan.tsv \
+	    --hold $(FLAT_BUILD)/plan-func-FF/plan.tsv --hold $(FLAT_BUILD)/plan-scan-FF/plan.tsv \
+	    --netlist $(FLAT_TOP_NETLIST) --out $(FLAT_SKEW_PLAN)

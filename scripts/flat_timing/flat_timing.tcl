@@ -177,6 +177,11 @@ foreach check $::env(FLAT_CHECKS) {
     report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 2 >> $path_report
 }
 
+# A script of the same session's, such as the skew plan, runs last.
+if {[info exists ::env(FLAT_AFTER)] && $::env(FLAT_AFTER) ne ""} {
+    source [readable $::env(FLAT_AFTER)]
+}
+
 note seconds [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
 note complete
 
