@@ -104,6 +104,15 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 92    c2c_gateway  trial 5: inputs late in repair      +3.3        0          +5.9      57        notch    
 93    c2c_gateway  routed, 73baa19 (run 89's DEF)      +3.1        0          +7.5      57        notch    
 94    c2c_gateway  whole sign-off on run 93 (OPEN)     +5.5        0          +4.6                0        15,216 um2
+95    c2c_gateway  flat probe: link clock buffers out  +18.7 flat             -2.2
+96    c2c_gateway  trial 1: skew plan ahead of leaves  +3.0        0          +8.4      57        notch    
+97    c2c_gateway  trial 2: plan on leaf outputs                                        57        notch
+98    c2c_gateway  trial 3: plan, 5 ps flat hold       +3.0        0          +8.4      57        notch    
+99    c2c_gateway  sign-off slack on run 98            +10.1       0          +5.5                         
+100   c2c_gateway  trial 4: plan ahead of repair       +4.0        0          +6.0      57        notch    
+101   c2c_gateway  routed, 75aba45 (run 98's DEF)      +3.0        0          +8.4      57        notch    
+102   c2c_gateway  whole sign-off on run 101 (OPEN)    +10.1       0          +5.5                0        15,219 um2
+103   c2c_gateway  75aba45 without the plan            +3.1        0          +7.5      57        notch    
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
@@ -132,7 +141,7 @@ record). Runs 85 to 94 are of 2026-12-26 as well, on the global route of
 trials of the route ECO on the top's input paths, rows 86, 88, 90 and 94 are
 sign-off's, and run 93 is the layout of commit ``73baa19``, whose DEF is run
 89's byte for byte (record Hold buffers on the top's input paths, where
-each trial's flat timing stands too). Runs 64 to 73 are of 2026-12-25 too. Run 64 stopped on the placement check's
+each trial's flat timing stands too). Runs 95 to 103 are of 2026-12-26 too (record Useful skew for flat timing). Row 95 gives flat timing's CHI input setup at SS and input hold at FF with the links' clock buffers taken out of the flat netlist, runs 96, 97, 98 and 100 are the flow's route reports of trials of the skew step from flat timing's plan (run 97's was not read), row 99 is sign-off's, run 101 is the layout of commit ``75aba45``, whose DEF is run 98's and CI's byte for byte, and run 103 is the same commit routed with ``GATEWAY_SKEW_PLAN=``, whose DEF is that of ``73baa19``. Runs 64 to 73 are of 2026-12-25 too. Run 64 stopped on the placement check's
 range check again (1225 against 763). Runs 65 to 72 are the flow's route
 reports of the trials M1 to M8, which give each output a second budget
 against a register on the mesh side (record Top setup closure, section
@@ -147,4 +156,5 @@ Records: `HDR_DEPTH and the first synthesis <depth.rst>`_,
 `Top clock tree and routing <top_route.rst>`_, `Top setup closure <top_closure.rst>`_,
 `Equivalence of the routed top <equiv.rst>`_, `Sign-off runs <signoff.rst>`_,
 `Ring reset window, DAT rate and macro check derates <repairs.rst>`_,
-`Hold buffers on the top's input paths <input_paths.rst>`_.
+`Hold buffers on the top's input paths <input_paths.rst>`_,
+`Useful skew for flat timing <flat_skew.rst>`_.

@@ -3,19 +3,19 @@ c2c_gateway,bench_rx_data_latency_cycles,6
 c2c_gateway,bench_rx_header_latency_cycles,5
 c2c_gateway,bench_throughput_gbps,742.4
 c2c_gateway,bench_throughput_l4_gbps,742.4
-c2c_gateway,cell_area_um2,15215.7
+c2c_gateway,cell_area_um2,15219.3
 c2c_gateway,core_area_um2,378570
 c2c_gateway,die_area_um2,379164
 c2c_gateway,excepted_endpoints,3824
 c2c_gateway,exceptions,17
-c2c_gateway,hold_slack_ns,0.004595
+c2c_gateway,hold_slack_ns,0.005499
 c2c_gateway,max_delays_ns,10.69
 c2c_gateway,period_ns,0.69
-c2c_gateway,power_mw,1354.45
-c2c_gateway,setup_slack_ns,0.005491
+c2c_gateway,power_mw,1354.64
+c2c_gateway,setup_slack_ns,0.010144
 c2c_gateway,synth_cells,46490
 c2c_gateway,timed_endpoints,88504
-c2c_gateway,wire_length_um,2.09443e+06
+c2c_gateway,wire_length_um,2.09447e+06
 c2c_link,bench_rx_data_latency_cycles,5
 c2c_link,bench_rx_header_latency_cycles,4
 c2c_link,bench_throughput_gbps,742.4

@@ -59,6 +59,61 @@ below) wrote the new figures to runs/signoff.csv and gave SIGNOFF PASS:
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS c2c_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Top, whole run on 75aba45
+-------------------------
+
+``signoff run signoff/c2c_gateway.toml --record -j 7`` from commit
+``75aba45`` on its routed top, with the skew step from flat timing's plan
+(record Useful skew for flat timing), 2026-12-26, 18:54 to 21:48, pinned to
+7 cores beside a CI run of the same commit (29 steps passed in 84 minutes),
+which rebuilt the top's and the partition's DEFs byte for byte. The
+partition is unchanged, and the levels check read its PASS run on layout B.
+Excerpt, with the notes and the pending text of the open item cut:
+
+::
+
+    PASS  slack        36 of 36 items passed, 911 s
+    OPEN  placement    3 of 4 items passed, 929 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log
+    PASS  ir           2 of 2 items passed, 3675 s
+    PASS  mutants      2 of 2 items passed, 5111 s
+    PASS  clocks       16 of 16 items passed, 8901 s
+    PASS  lvs          7 of 7 items passed, 9219 s
+    PASS  routing      6 of 6 items passed, 9473 s
+    PASS  drc          3 of 3 items passed, 10042 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN c2c_gateway (not signed off): 28 passed; open: placement; not applicable: frozen, antenna, rebuilt, faults, record
+
+legal.log ends on ``vector::_M_range_check: __n (which is 1212) >=
+this->size() (which is 763)``, as on ``73baa19``. Against the run on
+``73baa19``:
+
+=====================================  ==============  ==============
+figure                                 ``73baa19``     ``75aba45``
+=====================================  ==============  ==============
+setup, func, SS / TT / FF (ps)         +5.5 / +80.9    +10.1 / +87.0
+                                       / +115.3        / +122.9
+output setup, func, SS (ps)            +74.7           +61.4
+setup, scan, SS / TT / FF (ps)         +4030.5 /       +4032.0 /
+                                       +4278.6 /       +4279.7 /
+                                       +4384.4         +4384.6
+hold, func and scan, SS / TT / FF      +17.8 / +11.6   +14.1 / +11.2
+(ps)                                   / +4.6          / +5.5
+port registers from the mean, SS (ps)  22.3            22.0 (at most
+                                                       34.5)
+static IR drop, VDD / VSS              0.88% / 0.68%   0.88% / 0.68%
+power (mW)                             1354.5          1354.6
+cell area (um2)                        15,216          15,219
+=====================================  ==============  ==============
+
+The worst setup end at SS is ``chi2_rx_snp_ready`` into
+``u_slice2_rx_snp.main_valid``, as before, and the worst hold end at FF is
+again ``chi5_tx_dat_flit[112]`` into ``u_slice5_tx_dat.main_data_n[112]``.
+The worst output setup is ``chi2_rx_snp_flit[39]``, launched from the leaf
+that the skew step clocks 14.5 ps later. runs/signoff.csv holds this run's
+figures.
+
 Top, whole run on 8842a08
 -------------------------
 
