@@ -116,13 +116,26 @@ ir-top: route-top
 	exit $$status
 
 # WHOLE SIGN-OFF, ONE LEVEL AT A TIME
-signoff: signoff-link signoff-top
+# Each level's run first builds what it judges: the partition's synthesized
+# netlist, routed DEF and GDS, and for the top its own and the partition's
+# views. The top's levels check reads the partition's run in
+# build/signoff/c2c_link, so the partition is signed off first, and the top
+# is run even when the partition fails. SIGNOFF_FLAGS passes options such as
+# -j or --record to both runs.
+SIGNOFF_FLAGS ?=
 
-signoff-link:
-	$(SIGNOFF) run signoff/c2c_link.toml
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-link || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	exit $$status
 
-signoff-top: signoff-link
-	$(SIGNOFF) run signoff/c2c_gateway.toml
+signoff-link: route-link
+	$(SIGNOFF) run signoff/c2c_link.toml $(SIGNOFF_FLAGS)
+
+signoff-top: route-top abstract-link
+	@test -f $(BUILD)/signoff/c2c_link/report.json || $(MAKE) --no-print-directory signoff-link || true
+	$(SIGNOFF) run signoff/c2c_gateway.toml $(SIGNOFF_FLAGS)
 
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= kit bench-link bench-top xcheck dat-rate coverage-link coverage-top mutants-link mutants-top \

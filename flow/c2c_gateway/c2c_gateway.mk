@@ -41,7 +41,7 @@ GATEWAY_CELL_LEFS = $(GATEWAY_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(GATEWAY
 GATEWAY_SYNTH_INPUTS = $(GATEWAY_SOURCES) $(GATEWAY_SDC) $(GATEWAY_SYNTH_LIBS) \
     $(SYNTH_SCRIPT) $(GATEWAY_ROOT)/tools/tools.mk
 GATEWAY_COMMON_INPUTS = $(GATEWAY_FLOW)/config.mk $(GATEWAY_FLOW)/parasitics.tcl $(GATEWAY_SDC) \
-    $(LINK_ABSTRACT_DIR)/c2c_link.lef $(wildcard $(LINK_ABSTRACT_DIR)/c2c_link_*.lib)
+    $(addprefix $(LINK_ABSTRACT_DIR)/,c2c_link.lef c2c_link_fast.lib c2c_link_slow.lib c2c_link_typ.lib)
 GATEWAY_FLOORPLAN_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/floorplan.tcl $(GATEWAY_FLOW)/scan_swap.tcl
 GATEWAY_MACRO_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/macros.tcl $(GATEWAY_FLOW)/pins.tcl
 GATEWAY_PDN_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/pdn.tcl
@@ -62,8 +62,10 @@ GATEWAY_ROUTE_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_FLOW)/route_gate.tcl $
     $(GATEWAY_ROOT)/tools/hooks/top_routed_finish.tcl
 GATEWAY_FINAL_INPUTS = $(GATEWAY_COMMON_INPUTS) $(GATEWAY_ROOT)/build/c2c_link/final.gds
 
+# The partition's views and GDS are brought up to date before any stamp is
+# taken, since every stage reads them.
 .PHONY: gateway-force
-$(GATEWAY_STAMPS)/%.sum: gateway-force
+$(GATEWAY_STAMPS)/%.sum: gateway-force | abstract-link
 	@mkdir -p $(dir $@)
 	@md5sum $(GATEWAY_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi

@@ -206,15 +206,28 @@ LINK_ABSTRACT := $(LINK_BUILD)/abstract
 LINK_PIN_SEGMENT ?= 10.8
 LINK_PIN_CUTS ?= VDD=0.776 VSS=6.176
 
+# The views are made again only when the content of their inputs changed, so
+# that the top's flow, which asks for them first, finds them as they were.
+LINK_ABSTRACT_VIEWS := $(addprefix $(LINK_ABSTRACT)/,c2c_link.lef c2c_link_slow.lib c2c_link_typ.lib c2c_link_fast.lib)
+LINK_ABSTRACT_INPUTS = $(LINK_ABSTRACT_SOURCE) $(LINK_ABSTRACT_SPEF) $(LINK_FLOW)/abstract.tcl $(LINK_FUNC_SDC) \
+    $(LINK_ROOT)/scripts/power/pin_segments.py $(LINK_ROOT)/tools/tools.mk $(LINK_KIT).sha256
+
 .PHONY: abstract-link
 abstract-link: route-link
-	@mkdir -p $(LINK_ABSTRACT)
-	@$(call link_abstract,lef,$(LINK_ABSTRACT)/c2c_link.lef,)
-	@python3 $(LINK_ROOT)/scripts/power/pin_segments.py $(LINK_ABSTRACT)/c2c_link.lef --length $(LINK_PIN_SEGMENT) --cuts $(LINK_PIN_CUTS)
-	@$(call link_abstract,slow,$(LINK_ABSTRACT)/c2c_link_slow.lib,$(call link_corner_libs,SS))
-	@$(call link_abstract,typ,$(LINK_ABSTRACT)/c2c_link_typ.lib,$(call link_corner_libs,TT))
-	@$(call link_abstract,fast,$(LINK_ABSTRACT)/c2c_link_fast.lib,$(call link_corner_libs,FF))
-	@ls -l $(LINK_ABSTRACT)
+	@mkdir -p $(LINK_ABSTRACT) $(LINK_STAMPS)
+	@key=$$( (echo '$(LINK_VT) $(LINK_PIN_SEGMENT) $(LINK_PIN_CUTS)'; cat $(LINK_ABSTRACT_INPUTS)) | sha256sum | cut -c1-16); \
+	if ls $(LINK_ABSTRACT_VIEWS) > /dev/null 2>&1 && [ "$$(cat $(LINK_STAMPS)/abstract 2>/dev/null)" = "$$key" ]; then \
+	    echo "abstract is up to date"; \
+	else \
+	    set -e; rm -f $(LINK_STAMPS)/abstract; \
+	    $(call link_abstract,lef,$(LINK_ABSTRACT)/c2c_link.lef,); \
+	    python3 $(LINK_ROOT)/scripts/power/pin_segments.py $(LINK_ABSTRACT)/c2c_link.lef --length $(LINK_PIN_SEGMENT) --cuts $(LINK_PIN_CUTS); \
+	    $(call link_abstract,slow,$(LINK_ABSTRACT)/c2c_link_slow.lib,$(call link_corner_libs,SS)); \
+	    $(call link_abstract,typ,$(LINK_ABSTRACT)/c2c_link_typ.lib,$(call link_corner_libs,TT)); \
+	    $(call link_abstract,fast,$(LINK_ABSTRACT)/c2c_link_fast.lib,$(call link_corner_libs,FF)); \
+	    echo $$key > $(LINK_STAMPS)/abstract; \
+	fi
+	@ls -l $(LINK_ABSTRACT_VIEWS)
 
 # PICTURE
 LINK_PICTURE := $(LINK_ROOT)/doc/images/c2c_link_routed.png
