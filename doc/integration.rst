@@ -200,6 +200,12 @@ target                      view                                    file
 ``make signoff``            both levels signed off                  ``build/signoff/``
 ==========================  ======================================  ==============================
 
+Each target makes what it needs first, so all of them run from a clean
+checkout: ``make abstract-top`` runs both flows, and ``make signoff`` builds
+both levels, signs off the partition and then the top, whose levels check
+reads the partition's run. ``SIGNOFF_FLAGS`` passes options such as ``-j``
+to both sign-off runs.
+
 The constraints for each mode are ``constraints/c2c_link_func.sdc``,
 ``constraints/c2c_link_scan.sdc``, ``constraints/c2c_gateway_func.sdc`` and
 ``constraints/c2c_gateway_scan.sdc``.
