@@ -120,21 +120,23 @@ ir-top: route-top
 # netlist, routed DEF and GDS, and for the top its own and the partition's
 # views. The top's levels check reads the partition's run in
 # build/signoff/c2c_link, so the partition is signed off first, and the top
-# is run even when the partition fails. SIGNOFF_FLAGS passes options such as
-# -j or --record to both runs.
+# is run even when the partition fails. make signoff-top alone runs the
+# partition first when build/signoff holds no run of it. SIGNOFF_FLAGS
+# passes options such as -j or --record to both runs.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-link || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_LINK_RUN=done || status=1; \
 	exit $$status
 
 signoff-link: route-link
 	$(SIGNOFF) run signoff/c2c_link.toml $(SIGNOFF_FLAGS)
 
 signoff-top: route-top abstract-link
-	@test -f $(BUILD)/signoff/c2c_link/report.json || $(MAKE) --no-print-directory signoff-link || true
+	@[ "$(SIGNOFF_LINK_RUN)" = done ] || test -f $(BUILD)/signoff/c2c_link/report.json \
+	    || $(MAKE) --no-print-directory signoff-link || true
 	$(SIGNOFF) run signoff/c2c_gateway.toml $(SIGNOFF_FLAGS)
 
 # CONTINUOUS INTEGRATION
