@@ -113,6 +113,8 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 101   c2c_gateway  routed, 75aba45 (run 98's DEF)      +3.0        0          +8.4      57        notch    
 102   c2c_gateway  whole sign-off on run 101 (OPEN)    +10.1       0          +5.5                0        15,219 um2
 103   c2c_gateway  75aba45 without the plan            +3.1        0          +7.5      57        notch    
+104   c2c_link     make signoff from clean (PASS)      +20.2       0          +3.8                0        13,618 um2
+105   c2c_gateway  make signoff from clean (OPEN)      +10.1       0          +5.5                0        15,219 um2
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
@@ -141,7 +143,7 @@ record). Runs 85 to 94 are of 2026-12-26 as well, on the global route of
 trials of the route ECO on the top's input paths, rows 86, 88, 90 and 94 are
 sign-off's, and run 93 is the layout of commit ``73baa19``, whose DEF is run
 89's byte for byte (record Hold buffers on the top's input paths, where
-each trial's flat timing stands too). Runs 95 to 103 are of 2026-12-26 too (record Useful skew for flat timing). Row 95 gives flat timing's CHI input setup at SS and input hold at FF with the links' clock buffers taken out of the flat netlist, runs 96, 97, 98 and 100 are the flow's route reports of trials of the skew step from flat timing's plan (run 97's was not read), row 99 is sign-off's, run 101 is the layout of commit ``75aba45``, whose DEF is run 98's and CI's byte for byte, and run 103 is the same commit routed with ``GATEWAY_SKEW_PLAN=``, whose DEF is that of ``73baa19``. Runs 64 to 73 are of 2026-12-25 too. Run 64 stopped on the placement check's
+each trial's flat timing stands too). Runs 95 to 103 are of 2026-12-26 too (record Useful skew for flat timing). Row 95 gives flat timing's CHI input setup at SS and input hold at FF with the links' clock buffers taken out of the flat netlist, runs 96, 97, 98 and 100 are the flow's route reports of trials of the skew step from flat timing's plan (run 97's was not read), row 99 is sign-off's, run 101 is the layout of commit ``75aba45``, whose DEF is run 98's and CI's byte for byte, and run 103 is the same commit routed with ``GATEWAY_SKEW_PLAN=``, whose DEF is that of ``73baa19``. Runs 104 and 105 are of 2026-12-27: ``make signoff`` from commit ``6c6f5b7`` with an empty build folder, which built both levels, whose DEFs are those of CI's build of ``75aba45`` byte for byte, and signed them off in turn (record Sign-off runs). Runs 64 to 73 are of 2026-12-25 too. Run 64 stopped on the placement check's
 range check again (1225 against 763). Runs 65 to 72 are the flow's route
 reports of the trials M1 to M8, which give each output a second budget
 against a register on the mesh side (record Top setup closure, section

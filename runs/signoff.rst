@@ -1,6 +1,49 @@
 Sign-off runs
 =============
 
+Both levels from an empty build folder, make signoff on 6c6f5b7
+----------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS='-j 7'`` from commit ``6c6f5b7`` in an empty
+build folder on 2026-12-27, 07:49 to 11:10, pinned to 7 cores, with a CI
+run of the same commit beside it for its first 68 minutes (29 steps
+passed). The make run built the kit copy, both flows and both levels'
+views, then ran the partition's sign-off and the top's, and exited 0. Both
+routed DEFs are those of CI's build of ``75aba45`` byte for byte, and the
+record check of each level found every figure of runs/signoff.csv again.
+
+The partition (07:49 to 08:28) gave SIGNOFF PASS:
+
+::
+
+    PASS  slack        36 of 36 items passed, 818 s
+    PASS  drc          3 of 3 items passed, 1313 s
+    PASS  ir           2 of 2 items passed, 1465 s
+    PASS  clocks       16 of 16 items passed, 2278 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS c2c_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top (08:59 to 11:10) gave SIGNOFF OPEN. Its placement check stopped
+once more on the range check inside the tool (1212 against 763), so the
+'tool:' row stays:
+
+::
+
+    OPEN  placement    3 of 4 items passed, 216 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log [open: tool: ...]
+    PASS  slack        36 of 36 items passed, 776 s
+    PASS  routing      6 of 6 items passed, 6843 s
+    PASS  lvs          7 of 7 items passed, 7357 s
+    PASS  drc          3 of 3 items passed, 7818 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN c2c_gateway (not signed off): 29 passed; open: placement; not applicable: frozen, antenna, rebuilt, faults
+
+Main figures, the same as the records of ``dc242cb`` and ``75aba45``:
+partition setup +20.2 ps (func SS) and hold +3.8 ps (FF), power 206.2 mW;
+top setup +10.1 ps (func SS) and hold +5.5 ps (FF), power 1,354.6 mW, cell
+area 15,219 um2 outside the partitions.
+
 Partition, whole runs on the layouts of 2026-12-26
 --------------------------------------------------
 
