@@ -16,7 +16,12 @@
 # later and leaves the slew at its loads as it was. Of BUFx2, BUFx3, BUFx4,
 # BUFx4f, BUFx5 and BUFx6f in LVT and SLVT, the least delay that covers
 # the need is taken, or else the largest that the limits allow:
-#   - the paths that the registers launch keep 5 ps of setup in flat timing;
+#   - the paths that the registers launch keep 5 ps of setup in flat timing
+#     and 2 ps at SS in the flow, which also counts the outputs from the
+#     register on the mesh side (mesh_budgets.tcl, on for this step). Flat
+#     timing reads them from its later reference and so far clear. The
+#     step's later clock read 0.5 to 1.2 ps above the route report's on the
+#     leaves of the layout of commit 75aba45;
 #   - their data and scan inputs keep 5 ps of hold at FF in flat timing, and
 #     10 ps in the flow, whose extraction sign-off read up to 5.4 ps short
 #     at FF on input paths;
@@ -29,6 +34,7 @@
 # again, and each leaf is listed in 5_route_plan.txt.
 set plan_window 28.0
 set plan_launch_keep 5.0
+set plan_mesh_keep 2.0
 set plan_flat_hold_keep 5.0
 set plan_hold_keep 10.0
 set plan_slew 65.0
@@ -42,6 +48,15 @@ proc plan_pin {cell name} {
         }
     }
     utl::error FLW 955 "[get_full_name $cell] has no pin $name."
+}
+
+# The least setup slack in the flow of the paths that a register launches.
+proc plan_launch_slack {cell} {
+    set slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    return $slack
 }
 
 # Early and late arrival of the rising clock edge at a pin.
@@ -101,6 +116,9 @@ if {$header eq "" || [dict size $plan] == 0} {
 
 # Each register's distance from the mean arrival at each corner.
 set_mode func
+if {[llength [get_clocks -quiet clk_core_mesh]] != 1} {
+    utl::error FLW 984 "The skew plan needs the mesh budgets on."
+}
 set arrivals [::clock_arrival::sinks clk_core]
 set offsets [dict create]
 foreach corner {slow fast} {
@@ -135,7 +153,7 @@ foreach leaf [lsort [dict keys $plan]] {
     if {$clock_loads != $planned} {
         utl::error FLW 906 "The skew plan gives $leaf $planned registers, this layout $clock_loads."
     }
-    # Rooms at SS and FF: the plan's, the flow's hold and the window.
+    # Rooms at SS and FF: the plan's, the flow's launch and hold, the window.
     set room_ss [expr {$launch - $plan_launch_keep}]
     set room_ff [expr {$hold - $plan_flat_hold_keep}]
     set flops 1
@@ -155,7 +173,8 @@ foreach leaf [lsort [dict keys $plan]] {
         set_mode scan
         set flow_hold [expr {min($flow_hold, [get_property [plan_pin $cell SI] slack_min])}]
         set_mode func
-        set room_ss [expr {min($room_ss, $plan_window - [dict get $offsets slow $name])}]
+        set room_ss [expr {min($room_ss, $plan_window - [dict get $offsets slow $name],
+                               [plan_launch_slack $cell] - $plan_mesh_keep)}]
         set room_ff [expr {min($room_ff, $flow_hold - $plan_hold_keep, $plan_window - [dict get $offsets fast $name])}]
     }
     if {!$flops} {

@@ -64,7 +64,8 @@ foreach scene {slow fast typ scan_slow scan_fast} {
 # MESH BUDGETS
 # The functional outputs at SS against a register on the mesh side, whose
 # clock shares none of the top's tree (mesh_budgets.tcl): the worst slack,
-# the total and the count of failing outputs.
+# the total and the count of failing outputs, then each failing output with
+# its slack, worst first.
 source $::env(GATEWAY_FLOW_DIR)/mesh_budgets.tcl
 mesh_budgets_on
 set mesh_worst [find_timing_paths -path_group clk_core_mesh -path_delay max -scene slow -group_path_count 1]
@@ -73,13 +74,19 @@ if {[llength $mesh_worst] != 1} {
 }
 set mesh_total 0.0
 set mesh_failing 0
+set mesh_lines {}
 foreach path_end [find_timing_paths -path_group clk_core_mesh -path_delay max -scene slow \
                       -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     set mesh_total [expr {$mesh_total + [get_property $path_end slack]}]
     incr mesh_failing
+    lappend mesh_lines [format "mesh failing   %s slack %.1f" \
+        [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
 }
 puts $report [format "mesh slow      setup wns %8.1f tns %10.1f  failing outputs %d" \
     [get_property [lindex $mesh_worst 0] slack] $mesh_total $mesh_failing]
+foreach line $mesh_lines {
+    puts $report $line
+}
 mesh_budgets_off
 
 # CLOCK TREE
