@@ -11,7 +11,7 @@ include tools/equiv.mk
 include flow/common/scan_shift.mk
 
 # PROJECT CHECKS AND CI
-.PHONY: slack-link slack-top legal-top
+.PHONY: slack-link slack-top mesh-top legal-top
 .PHONY: all ci bench bench-link bench-top mutants-link mutants-top early early-link early-top \
         check check-link check-top check-withdrawn signoff signoff-link signoff-top model
 
@@ -98,6 +98,11 @@ slack-top: route-top
 	    build/c2c_gateway/route_report.txt > build/c2c_gateway/routed_slack.txt
 	scripts/check_slack.sh c2c_gateway build/c2c_gateway/routed_slack.txt
 
+# The top's outputs at SS against a register on the mesh side, from the route
+# report. A failing output stands only where signoff/pending names it.
+mesh-top: route-top
+	python3 scripts/check_mesh_budgets.py c2c_gateway build/c2c_gateway/route_report.txt --pending signoff/pending
+
 # Static IR drop of the top's grid from M6 up, with each link's current spread
 # over its supply pins and each pin solved on its own. The grid is held to the
 # top's 2.0% and the worst link pin plus the partition's own worst drop (0.81%
@@ -142,6 +147,6 @@ signoff-top: route-top abstract-link
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= kit bench-link bench-top xcheck dat-rate coverage-link coverage-top mutants-link mutants-top \
     route-link place-link early-link:background slack-link clock-link check-link equiv-link abstract-link \
-    route-top place-top early-top:background abstract-top slack-top check-top legal-top ir-top equiv-top scan-shift flat-timing check-withdrawn
+    route-top place-top early-top:background abstract-top slack-top mesh-top check-top legal-top ir-top equiv-top scan-shift flat-timing check-withdrawn
 ci:
 	scripts/ci.sh $(CI_STEPS)
