@@ -8,14 +8,14 @@ c2c_gateway,core_area_um2,378570
 c2c_gateway,die_area_um2,379164
 c2c_gateway,excepted_endpoints,3824
 c2c_gateway,exceptions,17
-c2c_gateway,hold_slack_ns,0.005499
+c2c_gateway,hold_slack_ns,0.00497
 c2c_gateway,max_delays_ns,10.69
 c2c_gateway,period_ns,0.69
 c2c_gateway,power_mw,1354.64
-c2c_gateway,setup_slack_ns,0.010144
+c2c_gateway,setup_slack_ns,0.0102
 c2c_gateway,synth_cells,46490
 c2c_gateway,timed_endpoints,88504
-c2c_gateway,wire_length_um,2.09447e+06
+c2c_gateway,wire_length_um,2.09446e+06
 c2c_link,bench_rx_data_latency_cycles,5
 c2c_link,bench_rx_header_latency_cycles,4
 c2c_link,bench_throughput_gbps,742.4
