@@ -141,4 +141,5 @@ Weaknesses
   -5.2 ps on 10 CHI outputs, since the step clocks some of their launching
   leaves up to 15 ps later. Flat timing, which that budget stands in for,
   reads every CHI output at +21.1 ps or more. The budget is reported, not
-  gated, and we did not trace which outputs it names.
+  gated, and we did not trace which outputs it names. Record Outputs
+  against the mesh stop's register answers this.

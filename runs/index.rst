@@ -115,6 +115,12 @@ run   level        stage reached                       WNS ps      TNS ps     ho
 103   c2c_gateway  75aba45 without the plan            +3.1        0          +7.5      57        notch    
 104   c2c_link     make signoff from clean (PASS)      +20.2       0          +3.8                0        13,618 um2
 105   c2c_gateway  make signoff from clean (OPEN)      +10.1       0          +5.5                0        15,219 um2
+106   c2c_gateway  trial A: launch setup kept, 5 ps    +2.9        0          +8.3      57        notch
+107   c2c_gateway  trial B: A with SLVT launch flops   +2.9        0          +8.3      57        notch
+108   c2c_gateway  trial C: kept at 2 ps, 0cc9add      +2.9        0          +8.3      57        notch
+109   c2c_gateway  trial D: C, outputs' hold margin    +1.7        0          +5.8      57        notch
+110   c2c_link     make signoff, 0cc9add (PASS)        +20.2       0          +3.8                0      13,618 um2
+111   c2c_gateway  make signoff, 0cc9add (OPEN)        +10.2       0          +5.0                0      15,219 um2
 ====  ===========  ==================================  ==========  =========  ========  ========  =====  ===========
 
 From run 11 on, slack is on the propagated tree; rows 13 to 15, 26 to 29,
@@ -143,7 +149,7 @@ record). Runs 85 to 94 are of 2026-12-26 as well, on the global route of
 trials of the route ECO on the top's input paths, rows 86, 88, 90 and 94 are
 sign-off's, and run 93 is the layout of commit ``73baa19``, whose DEF is run
 89's byte for byte (record Hold buffers on the top's input paths, where
-each trial's flat timing stands too). Runs 95 to 103 are of 2026-12-26 too (record Useful skew for flat timing). Row 95 gives flat timing's CHI input setup at SS and input hold at FF with the links' clock buffers taken out of the flat netlist, runs 96, 97, 98 and 100 are the flow's route reports of trials of the skew step from flat timing's plan (run 97's was not read), row 99 is sign-off's, run 101 is the layout of commit ``75aba45``, whose DEF is run 98's and CI's byte for byte, and run 103 is the same commit routed with ``GATEWAY_SKEW_PLAN=``, whose DEF is that of ``73baa19``. Runs 104 and 105 are of 2026-12-27: ``make signoff`` from commit ``6c6f5b7`` with an empty build folder, which built both levels, whose DEFs are those of CI's build of ``75aba45`` byte for byte, and signed them off in turn (record Sign-off runs). Runs 64 to 73 are of 2026-12-25 too. Run 64 stopped on the placement check's
+each trial's flat timing stands too). Runs 95 to 103 are of 2026-12-26 too (record Useful skew for flat timing). Row 95 gives flat timing's CHI input setup at SS and input hold at FF with the links' clock buffers taken out of the flat netlist, runs 96, 97, 98 and 100 are the flow's route reports of trials of the skew step from flat timing's plan (run 97's was not read), row 99 is sign-off's, run 101 is the layout of commit ``75aba45``, whose DEF is run 98's and CI's byte for byte, and run 103 is the same commit routed with ``GATEWAY_SKEW_PLAN=``, whose DEF is that of ``73baa19``. Runs 104 and 105 are of 2026-12-27: ``make signoff`` from commit ``6c6f5b7`` with an empty build folder, which built both levels, whose DEFs are those of CI's build of ``75aba45`` byte for byte, and signed them off in turn (record Sign-off runs). Runs 106 to 111 are of 2026-12-27 too: rows 106 to 109 are the flow's route reports of trials of the skew step's launch limit against the mesh budgets (record Outputs against the mesh stop's register), run 108 is the layout of commit ``0cc9add``, and runs 110 and 111 are ``make signoff`` with ``--record`` from that commit with an empty build folder (record Sign-off runs). Runs 64 to 73 are of 2026-12-25 too. Run 64 stopped on the placement check's
 range check again (1225 against 763). Runs 65 to 72 are the flow's route
 reports of the trials M1 to M8, which give each output a second budget
 against a register on the mesh side (record Top setup closure, section
@@ -159,4 +165,5 @@ Records: `HDR_DEPTH and the first synthesis <depth.rst>`_,
 `Equivalence of the routed top <equiv.rst>`_, `Sign-off runs <signoff.rst>`_,
 `Ring reset window, DAT rate and macro check derates <repairs.rst>`_,
 `Hold buffers on the top's input paths <input_paths.rst>`_,
-`Useful skew for flat timing <flat_skew.rst>`_.
+`Useful skew for flat timing <flat_skew.rst>`_,
+`Outputs against the mesh stop's register <mesh_outputs.rst>`_.

@@ -1,6 +1,66 @@
 Sign-off runs
 =============
 
+Both levels from an empty build folder, make signoff on 0cc9add
+----------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS='-j 7 --record'`` from commit ``0cc9add`` in
+a fresh clone on 2026-12-27, 18:26 to 21:35, pinned to 7 cores, with a CI
+run of the same commit beside it for its first 59 minutes (30 steps
+passed). It built both levels, ran the partition's sign-off (18:28 to
+19:03) and the top's (19:29 to 21:35), and exited 0. The routed DEFs are
+CI's byte for byte, the partition's that of ``dc242cb`` (md5
+``ad6f482a``) and the top's that of the route step's trial C (md5
+``90bbe57e``, record Outputs against the mesh stop's register). With
+``--record`` the record check does not apply, and the lock check found no
+locked copy beside the clone, so it did not apply either. ``signoff run
+--only lock`` on the working copy of the same commit passed at both
+levels (2 of 2 items each).
+
+The partition gave SIGNOFF PASS with the figures of its earlier runs, and
+``--record`` left its rows of runs/signoff.csv as they were:
+
+::
+
+    SIGNOFF PASS c2c_link: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The top gave SIGNOFF OPEN. Its placement check stopped on the same range
+check inside the tool (1212 against 763), so the 'tool:' row stays:
+
+::
+
+    OPEN  placement    3 of 4 items passed, 222 s
+            error legal: check_placement gave no verdict; see .../placement/legal.log [open: tool: ...]
+    PASS  slack        36 of 36 items passed, 683 s
+    PASS  mutants      2 of 2 items passed, 4610 s
+    PASS  lvs          7 of 7 items passed, 6959 s
+    PASS  routing      6 of 6 items passed, 7115 s
+    PASS  drc          3 of 3 items passed, 7519 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN c2c_gateway (not signed off): 27 passed; open: placement; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Lines of the top's slack check::
+
+    setup/func/SS          +10.2 ps  chi2_rx_snp_ready to u_slice2_rx_snp.main_valid$_DFFE_PP_/D
+    output_setup/func/SS   +69.9 ps  u_slice2_rx_snp.main_data_n[39]$_DFFE_PP_/QN to chi2_rx_snp_flit[39]
+    hold/func/FF            +5.0 ps  chi5_tx_dat_flit[112] to u_slice5_tx_dat.main_data_n[112]$_DFFE_PP_/D
+    output_hold/func/FF    +48.2 ps  u_slice3_rx_dat.main_valid$_DFFE_PP_/QN to chi3_rx_dat_valid
+
+==========================  ===============  ===============
+top figure                  ``75aba45``      ``0cc9add``
+==========================  ===============  ===============
+setup, func SS              +10.1 ps         +10.2 ps
+hold, FF                    +5.5 ps          +5.0 ps
+port registers from mean    22.0 ps          22.0 ps
+static IR drop VDD / VSS    0.88 / 0.68%     0.88 / 0.68%
+power                       1,354.6 mW       1,354.6 mW
+cell area                   15,219 um2       15,219 um2
+==========================  ===============  ===============
+
+Memory, sampled every 10 s over the make run's process tree: the top's
+sign-off process reached 30.6 GB and the tree 33.6 GB at 21:22, during the
+LVS, routing and DRC checks. The partition's run stayed under 12 GB.
+
 Both levels from an empty build folder, make signoff on 6c6f5b7
 ----------------------------------------------------------------
 
