@@ -159,12 +159,14 @@ edges directly above the pins.
 
 Sign-off counts the budgets from a register of the block's own near the mean
 arrival. Outputs also meet them against a register whose clock shares none
-of the block's tree, as the mesh's and the adapters' registers do (5.7 ps in
-hand at SS on the layout of commit ``644b612``, the flow's route report), so
+of the block's tree, as the mesh's and the adapters' registers do (3.2 ps in
+hand at SS on the layout of commit ``0cc9add``, the flow's route report), so
 the output budgets hold without credit for a shared clock path. Input paths
-earn no such credit in either view. Timed flat with the partitions'
-registers, whose clocks come about 16 ps after the top's own mean, the CHI
-inputs miss by up to 9.8 ps at SS (an open item of the README).
+earn no such credit in either view. Timed flat with a partition's register
+as the reference, whose clock comes about 20 ps after the top's own mean,
+the CHI inputs miss setup by up to 5.8 ps at SS, and five CHI outputs of
+port 3 miss hold by 2.5 ps at FF where that register shares only the
+tree's root with theirs (open items of the README).
 
 Hand-off views
 --------------

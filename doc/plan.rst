@@ -979,7 +979,7 @@ c2c_link     172 x 137.16 um      (0.54, 2.16) to (171.45,        63% at the sta
 c2c_gateway  L of 1,092 x 347.22  the die                         10.2% of the area
              um, notch 491.4 x                                    outside the links,
              173.61 um from                                       routed (layout of
-             x = 600.588 um                                       commit ``75aba45``)
+             x = 600.588 um                                       commit ``0cc9add``)
 ===========  ===================  ==============================  =======================
 
 The macros are clocked early on a branch of their own from the partition's
